@@ -1,0 +1,182 @@
+# Floorplan
+
+source flow/setup.tcl
+
+# Core on the site grid, die with room for the supply bars
+set site_width 0.48
+set row_height 3.78
+set columns [expr {round($::env(CORE_WIDTH) / $site_width)}]
+set rows [expr {round($::env(CORE_HEIGHT) / $row_height)}]
+set core_width [expr {$columns * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# The margins keep the die 3:2 like the core, and lie on the row and track grid
+set margin_y 26.46
+set margin_x 39.84
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Routing tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# Signals on Metal2 to TopMetal1
+set_routing_layers -signal Metal2-TopMetal1
+
+# Memories by index, from their instance names (brackets come escaped)
+proc memory_index {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {u_ref\M} $name]} { return 16 }
+    if {[regexp {u_cor\M} $name]} { return 17 }
+    if {[regexp {u_law\[(\d+)\]} $name -> law]} { return [expr {18 + $law}] }
+    if {[regexp {u_bank\[(\d+)\]} $name -> index]} { return $index }
+    error "floorplan: no memory index in $name"
+}
+set memories [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set memories [memory_index [$inst getName]] $inst
+    }
+}
+if {[dict size $memories] != 22} {
+    error "floorplan: [dict size $memories] memories found, 22 expected"
+}
+set macro_width [microns [[[dict get $memories 0] getMaster] getWidth]]
+set macro_height [microns [[[dict get $memories 0] getMaster] getHeight]]
+
+# Band heights, south to north; the lane band takes the rest
+set channel_a 90.72
+set channel_b 147.42
+set control_band 196.56
+set lane_band [expr {$core_height - $channel_a - 4 * $macro_height - $channel_b - $control_band}]
+set row_s1 [expr {$margin_y + $channel_a}]
+set row_s2 [expr {$row_s1 + $macro_height}]
+set row_s3 [expr {$row_s2 + $macro_height + $channel_b}]
+set lanes_bottom [expr {$row_s3 + $macro_height}]
+set control_bottom [expr {$lanes_bottom + $lane_band}]
+set row_n [expr {$margin_y + $core_height - $macro_height}]
+puts [format "floorplan: lane band %.1f um, control band %.2f to %.2f um" $lane_band $control_bottom $row_n]
+
+# Keep the bands with the database for the reports
+set bands [list \
+    channel_a $margin_y $row_s1 rows_s1_s2 $row_s1 [expr {$row_s2 + $macro_height}] \
+    channel_b [expr {$row_s2 + $macro_height}] $row_s3 row_s3 $row_s3 $lanes_bottom \
+    lanes $lanes_bottom $control_bottom control $control_bottom $row_n \
+    row_n $row_n [expr {$margin_y + $core_height}]]
+odb::dbStringProperty_create $block bands $bands
+
+# Place one row of macros. Each group is flush with its neighbours at a small
+# spacing; the groups spread over the width with equal gaps between them.
+set spacing 4.80
+proc place_row {y orientation groups} {
+    global margin_x core_width macro_width spacing memories site_width
+    set used 0.0
+    foreach group $groups {
+        set used [expr {$used + [llength $group] * $macro_width + ([llength $group] - 1) * $spacing}]
+    }
+    set gap [expr {[llength $groups] > 1 ? ($core_width - $used) / ([llength $groups] - 1) : 0.0}]
+    set x $margin_x
+    foreach group $groups {
+        foreach index $group {
+            set snapped [expr {$margin_x + round(($x - $margin_x) / $site_width) * $site_width}]
+            set inst [dict get $memories $index]
+            place_macro -macro_name [$inst getName] -location [list $snapped $y] -orientation $orientation -exact
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $macro_width + $spacing}]
+        }
+        set x [expr {$x - $spacing + $gap}]
+    }
+}
+
+# Row S1: channels 0 to 2, pins south into channel A
+place_row $row_s1 R0 {{0 1 2} {3 4 5}}
+
+# Row S2: channels 3 to 5, pins north into channel B
+place_row $row_s2 MX {{6 7 8} {9 10 11}}
+
+# Row S3: channels 6 and 7 with the reference at the centre, pins south
+place_row $row_s3 R0 {12 13 16 14 15}
+
+# Row N: focal-law tables and the correction table, pins south, one wide gap
+# near the centre for the north pins
+place_row $row_n R0 {{18 19 20} {21 17}}
+
+# Rows under the macros and their halo go
+set halo 4.80
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Block the halo and every channel too narrow for logic
+set narrow 120.0
+set boxes {}
+foreach inst [dict values $memories] {
+    set box [$inst getBBox]
+    lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBlockage_create $block [units [expr {$x0 - $halo}]] [units [expr {$y0 - $halo}]] \
+        [units [expr {$x1 + $halo}]] [units [expr {$y1 + $halo}]]
+    foreach other $boxes {
+        lassign $other u0 v0 u1 v1
+        set gap [expr {$u0 - $x1}]
+        if {$gap > 0 && $gap < $narrow && $v0 < $y1 && $v1 > $y0} {
+            odb::dbBlockage_create $block [units $x1] [units [expr {max($y0, $v0)}]] \
+                [units $u0] [units [expr {min($y1, $v1)}]]
+            puts [format "floorplan: blocked a %.1f um channel at x %.1f, y %.1f" $gap $x1 $y0]
+        }
+    }
+}
+
+# Firing-code bus: bit for bit straight across at the control band's height,
+# alternating Metal3 and Metal5 on every track
+set bus_in [concat fb_in_valid [lmap bit [lsort -integer [lmap term [$block getBTerms] {
+    if {![regexp {^fb_in_code\[(\d+)\]$} [$term getName] -> bit]} continue
+    set bit
+}]] { string cat fb_in_code\[$bit\] }]]
+set track 0.42
+set bus_height [expr {ceil([llength $bus_in] / 2.0) * $track}]
+set bus_bottom [expr {round(($control_bottom + ($control_band - $bus_height) / 2) / $track) * $track}]
+set index 0
+foreach name $bus_in {
+    set layer [expr {$index % 2 ? "Metal5" : "Metal3"}]
+    set y [expr {$bus_bottom + ($index / 2) * $track}]
+    place_pin -pin_name $name -layer $layer -location [list 0 $y] -pin_size {0.8 0.2} -force_to_die_boundary
+    place_pin -pin_name [string map {fb_in fb_out} $name] -layer $layer -location [list $die_width $y] \
+        -pin_size {0.8 0.2} -force_to_die_boundary
+    incr index
+}
+puts [format "floorplan: %d bus bits at y %.2f to %.2f um" [llength $bus_in] $bus_bottom [expr {$bus_bottom + $bus_height}]]
+
+# North pins in the gap of row N: scan, clocks and resets at the centre,
+# APB and TAP, then the sequencer link north east
+set gap_west [expr {[microns [[[dict get $memories 20] getBBox] xMax]] + $halo}]
+set gap_east [expr {[microns [[[dict get $memories 21] getBBox] xMin]] - $halo}]
+set centre [expr {$die_width / 2}]
+proc north {from to} { format "top:%.2f-%.2f" $from $to }
+set_io_pin_constraint -region [north $gap_west [expr {$centre - 24}]] \
+    -pin_names {scan_en scan_in[*] scan_out[*]}
+set_io_pin_constraint -region [north [expr {$centre - 24}] [expr {$centre + 24}]] \
+    -pin_names {clk rst_n pclk presetn tck trst_n}
+set_io_pin_constraint -region [north [expr {$centre + 24}] [expr {$centre + 140}]] \
+    -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq tms tdi tdo}
+set_io_pin_constraint -region [north [expr {$centre + 140}] $gap_east] \
+    -pin_names {seq_valid seq_data[*] seq_ready seq_burst}
+
+# Receive stream on the south edge
+set_io_pin_constraint -region bottom:* -pin_names {rx_valid rx_data[*]}
+place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4}
+
+# Scan flip-flops before the grid
+source flow/scan_swap.tcl
+
+# Save the stage
+set out $::env(FLOW_OUTPUT)
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+puts "floorplan: wrote $out/floorplan.odb"
