@@ -23,9 +23,10 @@ for every row. L1 and L2 are lesser fixes from the first review.
        code. Two identical elements could fit different delays, and at the
        minimum firing interval averaging does not remove it.
      - high
-     - The capture counts the cycles from the code to the first window sample
-       and sums them over the N firings. The solver adds the mean to the
-       measured delay.
+     - The capture sums the clk edges from the code to all 256 window samples
+       over the N firings. The solver takes the window's time from the mean
+       arrival edge, which is the same at every gap phase, and the constant
+       mean lag of half a cycle is calibrated into COMMON_DELAY.
      - bench run phases
      - open
    * - R2

@@ -519,18 +519,20 @@ itself is not counted. The window holds the samples j = D to D + 255, where D
 is WINDOW_DELAY, and window sample k is sample j = D + k. The window closes
 at the edge of window sample 255.
 
-The cycle count of a firing is e_first - e_c in ``clk`` edges, where e_first
-is the edge of window sample 0. If the first valid sample follows the code by
-o edges and the gaps between the following valid samples are g1, g2 and so
-on, the count is o + g1 + ... + gD.
+The arrival edge a(k) of window sample k is its edge less e_c, in ``clk``
+edges. If the first valid sample follows the code by o edges and the gaps
+between the following valid samples are g1, g2 and so on, then
+a(k) = o + g1 + ... + g(D+k). The engine sums a(0) to a(255) over the
+element's N firings into its arrival sum, from which the solver takes the
+time of the window (Lacebark-TCE Specification, section "Solver").
 
 Valid samples must be at least four ``clk`` edges apart. At 20 MS/s and
 155 MHz they are 7 or 8 edges apart.
 
 If ``seq_burst`` is high at any edge from e_c to the edge of window sample
-255, the firing is aborted. The element's firing count and cycle sum return
-to 0, FIRING_RESTART is set, and the element's N firings start again with a
-new FIRE once ``seq_burst`` is low. The aborted firing leaves no trace in the
+255, the firing is aborted. The element's firing count and arrival sum
+return to 0, FIRING_RESTART is set, and the element's N firings start again
+with a new FIRE once ``seq_burst`` is low. The aborted firing leaves no trace in the
 result. A burst after the window has closed has no effect on it.
 
 The engine waits for a code and for samples without a time limit. A sweep

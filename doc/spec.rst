@@ -38,9 +38,8 @@ Data flow
      - Arms when a FIRE request is accepted, finds the element's firing code,
        opens a 256-sample window D samples later and adds every window sample
        into the inactive capture bank of its channel (read, add, write). The
-       first of the N firings writes without reading. Counts the clk cycles
-       from the code to the first window sample and sums them over the N
-       firings.
+       first of the N firings writes without reading. Sums the clk edges
+       from the code to every window sample over the N firings.
    * - Correlation feed
      - ``corr_feed``
      - Reads one word of the active bank of one channel and one word of the
@@ -229,8 +228,8 @@ sign-extends to 16 bits.
 Capture
 -------
 
-The code matching, the sample numbering and the cycle count are rules of the
-ports and are given in Lacebark-TCE Interface, section "Capture window". Each
+The code matching, the sample numbering and the arrival edges are rules of
+the ports and are given in Lacebark-TCE Interface, section "Capture window". Each
 firing f = 0 .. N - 1 of an element adds its window into the inactive set,
 with N = 2^min(AVG_LOG2, 4)::
 
@@ -240,13 +239,19 @@ with N = 2^min(AVG_LOG2, 4)::
         else:       bank[c][k].I = (bank[c][k].I + sext16(I)) mod 2^16
                     bank[c][k].Q = (bank[c][k].Q + sext16(Q)) mod 2^16
 
-    cycle_sum = cycle_count(0) + ... + cycle_count(N - 1)      (20 bits)
+    arrival_sum = sum over f = 0 .. N - 1 and k = 0 .. 255 of a(f, k)   (28 bits)
 
-The sums cannot overflow, because 16 x -2,048 = -32,768 and 16 x 2,047 =
-32,752 fit in 16 bits. At 20 MS/s one firing's count stays below about 31,750
-cycles for any D, so the sum of 16 stays below 2^19 and never wraps. A firing
-that a burst aborts leaves no trace in the sums (Lacebark-TCE Interface,
-section "Capture window").
+Here a(f, k) is the arrival edge of window sample k of firing f, counted in
+``clk`` edges from the firing's code.
+
+The bank sums cannot overflow, because 16 x -2,048 = -32,768 and 16 x 2,047 =
+32,752 fit in 16 bits. At 20 MS/s the first sample follows the code by at most
+8 edges and no gap is longer than 8 edges, so at the largest D of 4,095 an
+arrival edge is at most 8 + 8 x 4,350 = 34,808. That fits the 16-bit edge
+counter. One firing sums to at most 8,649,728 and sixteen firings to
+138,395,648, which is about half of 2^28, so the arrival sum never wraps. A
+firing that a burst aborts leaves no trace in the sums (Lacebark-TCE
+Interface, section "Capture window").
 
 Correlation
 -----------
@@ -304,13 +309,40 @@ Solver
 ------
 
 The solver uses only the channels c with CHANNEL_MASK[c] = 1. Let n2 =
-min(AVG_LOG2, 4). The measured delay of a channel is its lag plus the mean
-time from the code to the first window sample::
+min(AVG_LOG2, 4). The measured delay of a channel is its lag plus the time of
+window sample 0 after the code. The solver takes that time from the mean
+arrival edge of the window less its mean sample index, 127.5 samples or
+32,640 du::
 
-    tau[c] = lag_q8[c] + ((cycle_sum * SAMPLE_SCALE) >> (8 + n2))
+    sample_offset = ((arrival_sum * SAMPLE_SCALE) >> (16 + n2)) - 32640
+    tau[c]        = max(0, lag_q8[c] + sample_offset)
 
-The product is below 2^36. SAMPLE_SCALE is the clk period in du as a Q8
-number, round(65,536 x 20 MHz / f_clk), which is 8,456 at 155 MHz.
+The product is below 2^44, and sample_offset is 29 bits signed. The limit at
+zero acts only on arrival sums that a 20 MS/s stream cannot give. SAMPLE_SCALE
+is the clk period in du as a Q8 number, round(65,536 x 20 MHz / f_clk), which
+is 8,456 at 155 MHz.
+
+The mean arrival edge removes the sampling phase. The receive front end
+samples at uniform times 7.75 clk cycles (50 ns) apart, and the valid of each
+sample arrives at the next clk edge. Window sample k, taken t0 + 7.75 k
+cycles after the code, therefore arrives at edge ceil(t0 + 7.75 k), and it
+lags that edge by 0 to 1 cycle. The lag grows by 0.25 cycle from one sample
+to the next and wraps at 1, which gives the gaps of 8, 8, 8 and 7 edges. Any
+four consecutive samples lag by h, h + 0.25, h + 0.5 and h + 0.75 cycles in
+some order, with h from 0 to 0.25, and the window holds 64 samples of each
+lag. The mean arrival edge is thus t0 + 988.125 + h + 0.375 cycles at every
+gap phase, and 988.125 cycles are exactly 127.5 samples of 256 du. The edge of
+window sample 0 alone carries that sample's own lag, up to one cycle (33 du)
+depending on the gap phase, so identical elements fired at different phases
+would fit different delays.
+
+The remaining lag h + 0.375 lies between 0.375 and 0.625 cycles. Its mean of
+0.5 cycle (16.5 du) is the same for every firing, so you calibrate it into
+COMMON_DELAY together with the rest of the system latency. What is left is
+within 0.125 cycle (4.1 du) for one firing and averages down over the N
+firings. Note that tau also sets the carrier turns below, so the mean lag
+turns every element's phase correction by the same 16.5 du of carrier period,
+which is 0.8 LSB at a CARRIER_PERIOD of 5,120 du.
 
 The geometric delay runs from the element to the receiver, with the array
 flat and centred on the origin::
@@ -400,7 +432,7 @@ For each element, ``cal_ctrl`` makes N firings into the inactive set
 (``~bank_sel``). It sends a FIRE request only after the previous window has
 closed and only while ``seq_burst`` is low. When the N firings are complete
 and ``corr_busy`` is low, it toggles ``bank_sel`` and pulses ``elem_start`` on
-the same edge, with ``elem_id`` and ``elem_cycle_sum`` held until the next
+the same edge, with ``elem_id`` and ``elem_arrival_sum`` held until the next
 ``elem_start``. It then goes on with the next element into the new inactive
 set. ``corr_busy`` is high from the cycle after ``elem_start`` up to and
 including the cycle of ``elem_done``, which is the cycle in which the

@@ -9,9 +9,10 @@ import lacebark_model as model
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
-# The 8, 8, 8, 7 valid pattern leaves a window's samples up to 0.375 core cycles (12.4 du) off
-# the uniform grid on average, which the cycle sum does not remove. Interpolation on the
-# shifted power and the truncating divide add up to 6 du for echoes of 600 LSB and more.
+# A firing's samples lag their valid edges by 0.375 to 0.625 core cycles on average, which
+# leaves up to 4.1 du around the mean lag in the common delay. Interpolation on the shifted
+# power and the truncating divide add up to 6 du for echoes of 600 LSB and more, and weaker
+# echoes interpolate more coarsely.
 DELAY_TOLERANCE = 20
 GAIN_TOLERANCE = 2
 PHASE_TOLERANCE = 2
@@ -55,6 +56,8 @@ def check_case(directory):
     if len(truth) != 256:
         failures.append(f"{name}: truth.hex has {len(truth)} lines")
         return failures
+    fitted_delays = []
+    planted_delays = set()
     for element, entry in result["elements"].items():
         fitted = fields(entry["word"])
         planted = fields(truth[element])
@@ -62,6 +65,9 @@ def check_case(directory):
         gain_error = fitted[1] - planted[1]
         phase_error = (fitted[2] - planted[2] + 128) % 256 - 128
         echo = has_echo(inputs, element)
+        if echo:
+            fitted_delays.append(fitted[0])
+            planted_delays.add(planted[0])
         print(f"  {name:12s} element {element:3d}  fitted {fitted[0]:6d} du {fitted[1]:3d} {fitted[2]:4d}"
               f"  truth {planted[0]:6d} du {planted[1]:3d} {planted[2]:4d}"
               f"  error {delay_error:+4d} du {gain_error:+3d} {phase_error:+3d}"
@@ -74,6 +80,13 @@ def check_case(directory):
             failures.append(f"{name}: element {element} gain off by {gain_error}")
         if abs(phase_error) > PHASE_TOLERANCE:
             failures.append(f"{name}: element {element} phase off by {phase_error}")
+
+    # Elements with one planted delay must fit one delay, whatever their sampling phase
+    if len(fitted_delays) > 1 and len(planted_delays) == 1:
+        spread = max(fitted_delays) - min(fitted_delays)
+        print(f"  {name:12s} fitted delays spread over {spread} du")
+        if spread > DELAY_TOLERANCE:
+            failures.append(f"{name}: fitted delays spread over {spread} du")
     return failures
 
 

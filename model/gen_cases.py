@@ -24,6 +24,8 @@ FULL_SCALE_PEAK = 2040.0
 CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(16))
 NEUTRAL = model.NO_SIGNAL_WORD
 SYSTEM_DELAY = 1536
+SAMPLE_CYCLES = 7.75
+MEAN_ARRIVAL_LAG = 0.5
 RECEIVER_HEIGHT_MAX = 500000
 
 # Window tail at the ADC limits, beyond the last sample that correlation reads
@@ -125,21 +127,31 @@ def moderate_corrections(rng):
 
 # Stimulus
 
-def sample_times(cycles, phase, window_delay):
-    # Place window sample k on its valid edge, counted from the code edge
-    times = []
-    edge = cycles
-    for k in range(model.WINDOW):
-        times.append(edge * CYCLE_DU)
-        edge += model.GAPS[(phase + window_delay + k) % 4]
-    return times
+def firing_plan(rng, firings):
+    # Draw the gap phase, then an offset that the gap before sample 0 allows
+    plan = []
+    for _ in range(firings):
+        phase = rng.randint(0, 3)
+        plan.append((rng.randint(1, model.GAPS[(phase + 3) % 4]), phase))
+    return plan
 
 
-def echo_values(case, element, offset, phase):
+def sample_times(offset, phase, lag, window_delay):
+    # Place the window samples on the uniform 20 MS/s grid, in du from the code edge. Sample 0
+    # is taken lag cycles before its valid edge, and the gap phase bounds that lag.
+    first = offset - lag
+    if first > SAMPLE_CYCLES:
+        raise ValueError(f"offset {offset} at gap phase {phase}: the sample before would follow the code")
+    cycles = [first + SAMPLE_CYCLES * (window_delay + k) for k in range(model.WINDOW)]
+    if [math.ceil(t) for t in cycles] != model.arrival_edges(offset, phase, window_delay):
+        raise ValueError(f"lag {lag} does not give the valid edges of offset {offset}, gap phase {phase}")
+    return [t * CYCLE_DU for t in cycles]
+
+
+def echo_values(case, element, offset, phase, lag):
     # Return the noise-free echo of one firing, per channel and window sample
     window_delay = case["window_delay"]
-    cycles = model.cycle_count(offset, phase, window_delay)
-    times = sample_times(cycles, phase, window_delay)
+    times = sample_times(offset, phase, lag, window_delay)
     pulse = PULSES[case["template"]]
     delay_corr, gain_corr, phase_corr = correction_fields(case["truth"][element])
     gain = 128.0 / gain_corr
@@ -160,9 +172,9 @@ def echo_values(case, element, offset, phase):
     return channels
 
 
-def echo_samples(case, element, offset, phase, rng):
+def echo_samples(case, element, offset, phase, lag, rng):
     # Return the 256 window samples of one firing as rx_data words
-    channels = echo_values(case, element, offset, phase)
+    channels = echo_values(case, element, offset, phase, lag)
     words = []
     for k in range(model.WINDOW):
         values = []
@@ -183,8 +195,8 @@ def fit_full_scale(case, elements, plan, count):
     largest = 0.0
     for position, element in enumerate(elements):
         for f in range(count):
-            offset, phase = plan[position * count + f]
-            for values in echo_values(case, element, offset, phase):
+            offset, phase, lag = plan[position * count + f]
+            for values in echo_values(case, element, offset, phase, lag):
                 for value in values:
                     largest = max(largest, abs(value.real), abs(value.imag))
     case["echo_scale"] = FULL_SCALE_PEAK / largest
@@ -212,7 +224,7 @@ def reference_amplitude(case, reference):
 
 
 def window_start(case):
-    return (4.5 + 7.75 * case["window_delay"]) * CYCLE_DU
+    return (4.5 + SAMPLE_CYCLES * case["window_delay"]) * CYCLE_DU
 
 
 def place_arrivals(case, elements):
@@ -253,10 +265,12 @@ def place_arrivals(case, elements):
 
 
 def common_delay_register(case):
-    # Fold the SAMPLE_SCALE rounding at this window delay into the common delay, as a calibration
-    # on a known element would, because the Q8 scale loses 0.26 du per 256 cycles
+    # Fold the mean lag of a sample behind its valid edge and the SAMPLE_SCALE rounding at this
+    # window delay into the common delay, as a calibration on a known element would. The Q8
+    # scale loses 0.26 du per 256 cycles of the mean arrival edge.
     scale_error = CYCLE_DU - SAMPLE_SCALE / 256.0
-    return case["system_delay"] - round((4.5 + 7.75 * case["window_delay"]) * scale_error)
+    mean_arrival = 4.5 + SAMPLE_CYCLES * (case["window_delay"] + 127.5)
+    return case["system_delay"] + round(MEAN_ARRIVAL_LAG * CYCLE_DU - mean_arrival * scale_error)
 
 
 def register_writes(case):
@@ -409,7 +423,8 @@ def build(case, reference, seed):
     case["common_delay"] = common_delay_register(case)
 
     # Firing plan, echo scale and reference amplitude
-    plan = case["timing"] or [(rng.randint(1, 8), rng.randint(0, 3)) for _ in range(count * len(elements))]
+    plan = case["timing"] or firing_plan(rng, count * len(elements))
+    plan = [(offset, phase, (phase + rng.random()) / 4.0) for offset, phase in plan]
     if case["rails"]:
         fit_full_scale(case, elements, plan, count)
     case["ref_amplitude"] = reference_amplitude(case, reference) if elements else 0
@@ -419,12 +434,12 @@ def build(case, reference, seed):
     samples = []
     for position, element in enumerate(elements):
         for f in range(count):
-            offset, phase = plan[position * count + f]
+            offset, phase, lag = plan[position * count + f]
             timing.append((element << 16) | (phase << 8) | offset)
             if case["silent"]:
                 samples.extend([0] * model.WINDOW)
             else:
-                samples.extend(echo_samples(case, element, offset, phase, rng))
+                samples.extend(echo_samples(case, element, offset, phase, lag, rng))
 
     header = [case["first"], case["last"], case["avg_log2"], case["window_delay"], case["law_mask"],
               case["fold"], case["sweep"], len(timing)]
@@ -451,7 +466,7 @@ def cycle_estimate(case):
         return 4 * 256 + 200
     count = model.firing_count(case["avg_log2"])
     elements = len(model.sweep_elements(case["first"], case["last"]))
-    window = (case["window_delay"] + 256) * 7.75 + 20
+    window = (case["window_delay"] + 256) * SAMPLE_CYCLES + 20
     element_time = max(count * window, 8 * 6 * 128)
     fold = 256 * bin(case["law_mask"]).count("1") if case["fold"] else 0
     return round(count * window + (elements - 1) * element_time + 8 * 6 * 128 + 200 + fold)

@@ -12,6 +12,7 @@ LAGS = 64
 DELAY_MAX = (1 << 20) - 1
 AMPLITUDE_MAX = 4095
 NO_SIGNAL_WORD = 0x00008000
+MEAN_SAMPLE_DU = 32640
 
 
 # Fixed-width helpers
@@ -153,16 +154,22 @@ def sweep_elements(first, last):
 
 # Capture
 
-def cycle_count(offset, phase, window_delay):
-    return offset + sum(GAPS[(phase + i) % 4] for i in range(window_delay))
+def arrival_edges(offset, phase, window_delay):
+    # Return the edge of each window sample, counted from the code edge
+    edge = offset + sum(GAPS[(phase + i) % 4] for i in range(window_delay))
+    edges = []
+    for k in range(WINDOW):
+        edges.append(edge)
+        edge += GAPS[(phase + window_delay + k) % 4]
+    return edges
 
 
 def capture_element(firings, window_delay):
-    # Return the bank words of each channel and the summed cycle count
+    # Return the bank words of each channel and the summed arrival edges
     banks = [[0] * WINDOW for _ in range(CHANNELS)]
-    cycle_sum = 0
+    arrival_sum = 0
     for index, (offset, phase, samples) in enumerate(firings):
-        cycle_sum += cycle_count(offset, phase, window_delay)
+        arrival_sum += sum(arrival_edges(offset, phase, window_delay))
         for k in range(WINDOW):
             word = samples[k]
             for channel in range(CHANNELS):
@@ -176,8 +183,8 @@ def capture_element(firings, window_delay):
                     sum_i = (old + new_i) & 0xFFFF
                     sum_q = ((old >> 16) + new_q) & 0xFFFF
                 banks[channel][k] = (sum_q << 16) | sum_i
-    check_unsigned(cycle_sum, 20, "cycle_sum")
-    return banks, cycle_sum
+    check_unsigned(arrival_sum, 28, "arrival_sum")
+    return banks, arrival_sum
 
 
 def split_word(word):
@@ -267,10 +274,15 @@ def geometric_delay(element, channel, registers):
     return math.isqrt(dx * dx + dy * dy + dz * dz)
 
 
-def measured_delays(peaks, cycle_sum, registers):
-    shift = 8 + min(registers.avg_log2, 4)
-    start = (cycle_sum * registers.sample_scale) >> shift
-    return [entry["lag_q8"] + start for entry in peaks]
+def sample_offset(arrival_sum, registers):
+    # Take the mean arrival in du less the mean window sample index, 127.5 samples of 256 du
+    shift = 16 + min(registers.avg_log2, 4)
+    return ((arrival_sum * registers.sample_scale) >> shift) - MEAN_SAMPLE_DU
+
+
+def measured_delays(peaks, arrival_sum, registers):
+    offset = sample_offset(arrival_sum, registers)
+    return [max(0, entry["lag_q8"] + offset) for entry in peaks]
 
 
 def carrier_turns(tau, carrier_period):
@@ -279,11 +291,11 @@ def carrier_turns(tau, carrier_period):
     return (tau * 65536 // carrier_period) % 65536
 
 
-def solve(element, cycle_sum, peaks, registers):
+def solve(element, arrival_sum, peaks, registers):
     # Return the correction word, the no-signal flag and the fit's terms
     mask = registers.channel_mask
     channels = [c for c in range(CHANNELS) if (mask >> c) & 1]
-    tau = measured_delays(peaks, cycle_sum, registers)
+    tau = measured_delays(peaks, arrival_sum, registers)
     detail = {"tau": tau}
     if not channels:
         return NO_SIGNAL_WORD, True, detail
@@ -360,10 +372,10 @@ def fold(laws, corrections, law_mask, carrier_period):
 # Element and case
 
 def calibrate_element(element, firings, reference, registers):
-    banks, cycle_sum = capture_element(firings, registers.window_delay)
+    banks, arrival_sum = capture_element(firings, registers.window_delay)
     peaks = [peak(correlate(banks[c], reference, registers.ref_select)) for c in range(CHANNELS)]
-    word, no_signal, detail = solve(element, cycle_sum, peaks, registers)
-    detail.update(peaks=peaks, cycle_sum=cycle_sum)
+    word, no_signal, detail = solve(element, arrival_sum, peaks, registers)
+    detail.update(peaks=peaks, arrival_sum=arrival_sum)
     return word, no_signal, detail
 
 

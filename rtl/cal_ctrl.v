@@ -13,10 +13,10 @@ module cal_ctrl (
   output            first_firing,
   input             firing_done,
   input             firing_abort,
-  input      [19:0] cycle_sum,
+  input      [27:0] arrival_sum,
   output reg        elem_start,
   output reg [7:0]  elem_id,
-  output reg [19:0] elem_cycle_sum,
+  output reg [27:0] elem_arrival_sum,
   output reg        bank_sel,
   input             corr_busy,
   input             elem_done,
@@ -53,7 +53,7 @@ module cal_ctrl (
       fire_valid <= 1'b0;
       elem_start <= 1'b0;
       elem_id <= 8'd0;
-      elem_cycle_sum <= 20'd0;
+      elem_arrival_sum <= 28'd0;
       bank_sel <= 1'b0;
       cal_busy <= 1'b0;
       cal_done <= 1'b0;
@@ -93,7 +93,7 @@ module cal_ctrl (
             bank_sel <= ~bank_sel;
             elem_start <= 1'b1;
             elem_id <= element;
-            elem_cycle_sum <= cycle_sum;
+            elem_arrival_sum <= arrival_sum;
             firing_count <= 4'd0;
             if (final_element) begin
               state <= DRAIN;

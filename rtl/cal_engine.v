@@ -30,7 +30,7 @@ module cal_engine (
   output         firing_restart,
   output         elem_start,
   output [7:0]   elem_id,
-  output [19:0]  elem_cycle_sum,
+  output [27:0]  elem_arrival_sum,
   output         bank_sel,
   input          corr_busy,
   input          elem_done,
@@ -51,8 +51,8 @@ module cal_engine (
   // Map units and capture slices to shift groups
   localparam        RECEIVE_GROUP = 1;
   localparam        CONTROL_GROUP = 2;
-  localparam        LINK_GROUP    = 2;
-  localparam        FOLD_GROUP    = 3;
+  localparam        LINK_GROUP    = 3;
+  localparam        FOLD_GROUP    = 2;
   localparam [15:0] SLICE_GROUP   = {2'd2, 2'd0, 2'd2, 2'd1, 2'd0, 2'd2, 2'd1, 2'd0};
 
   wire [7:0] slice_clk;
@@ -70,7 +70,7 @@ module cal_engine (
   wire        fire_ready;
   wire        first_firing;
   wire        firing_done;
-  wire [19:0] cycle_sum;
+  wire [27:0] arrival_sum;
   wire        fold_valid;
   wire [63:0] fold_message;
   wire        fold_ready;
@@ -92,7 +92,7 @@ module cal_engine (
     .burst         (burst),
     .firing_done   (firing_done),
     .firing_abort  (firing_restart),
-    .cycle_sum     (cycle_sum),
+    .arrival_sum   (arrival_sum),
     .cap_req       (cap_req),
     .cap_we        (cap_we),
     .cap_addr      (cap_addr),
@@ -113,10 +113,10 @@ module cal_engine (
     .first_firing       (first_firing),
     .firing_done        (firing_done),
     .firing_abort       (firing_restart),
-    .cycle_sum          (cycle_sum),
+    .arrival_sum        (arrival_sum),
     .elem_start         (elem_start),
     .elem_id            (elem_id),
-    .elem_cycle_sum     (elem_cycle_sum),
+    .elem_arrival_sum   (elem_arrival_sum),
     .bank_sel           (bank_sel),
     .corr_busy          (corr_busy),
     .elem_done          (elem_done),

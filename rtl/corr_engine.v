@@ -1,12 +1,12 @@
 // Correlation engine
 module corr_engine #(
-  parameter LANES = 12
+  parameter LANES = 11
 ) (
   input    [3:0] gclk,
   input          rst_n,
   input          elem_start,
   input    [7:0] elem_id,
-  input   [19:0] elem_cycle_sum,
+  input   [27:0] elem_arrival_sum,
   // The memory access unit applies the bank selection itself
   /* verilator lint_off UNUSEDSIGNAL */
   input          bank_sel,
@@ -37,9 +37,15 @@ module corr_engine #(
 );
 
   // Shift group of each unit
-  localparam FEED_GROUP = 1;
+  localparam FEED_GROUP = 2;
   localparam PEAK_GROUP = 3;
   localparam SOLVER_GROUP = 3;
+
+  // First lane of groups 1, 2 and 3. The lanes run west to east, and the
+  // split balances the groups' flip-flop counts at 11 lanes.
+  localparam LANE_GROUP1 = 3;
+  localparam LANE_GROUP2 = 7;
+  localparam LANE_GROUP3 = 10;
 
   wire        [31:0] lane_reference;
   wire        [31:0] lane_stream;
@@ -97,7 +103,7 @@ module corr_engine #(
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : u_lane
-      localparam GROUP = (4 * lane) / LANES;
+      localparam GROUP = (lane >= LANE_GROUP3) ? 3 : (lane >= LANE_GROUP2) ? 2 : (lane >= LANE_GROUP1) ? 1 : 0;
 
       corr_lane u_lane (
         .clk(gclk[GROUP]),
@@ -139,7 +145,7 @@ module corr_engine #(
     .rst_n(rst_n),
     .elem_start(elem_start),
     .elem_id(elem_id),
-    .elem_cycle_sum(elem_cycle_sum),
+    .elem_arrival_sum(elem_arrival_sum),
     .corr_busy(corr_busy),
     .elem_done(elem_done),
     .no_signal(no_signal),

@@ -1,6 +1,6 @@
 // Transmit calibration engine
 module lacebark_tce #(
-  parameter LANES = 12
+  parameter LANES = 11
 ) (
   input          clk,
   input          rst_n,
@@ -94,7 +94,7 @@ module lacebark_tce #(
   // element hand-off
   wire         elem_start;
   wire [7:0]   elem_id;
-  wire [19:0]  elem_cycle_sum;
+  wire [27:0]  elem_arrival_sum;
   wire         bank_sel;
   wire         corr_busy;
   wire         elem_done;
@@ -345,7 +345,7 @@ module lacebark_tce #(
     .firing_restart     (firing_restart),
     .elem_start         (elem_start),
     .elem_id            (elem_id),
-    .elem_cycle_sum     (elem_cycle_sum),
+    .elem_arrival_sum   (elem_arrival_sum),
     .bank_sel           (bank_sel),
     .corr_busy          (corr_busy),
     .elem_done          (elem_done),
@@ -366,35 +366,35 @@ module lacebark_tce #(
   corr_engine #(
     .LANES (LANES)
   ) u_corr (
-    .gclk           (gclk),
-    .rst_n          (rst_clk_n),
-    .elem_start     (elem_start),
-    .elem_id        (elem_id),
-    .elem_cycle_sum (elem_cycle_sum),
-    .bank_sel       (bank_sel),
-    .corr_busy      (corr_busy),
-    .elem_done      (elem_done),
-    .no_signal      (no_signal),
-    .ref_select     (ref_select),
-    .avg_log2       (avg_log2),
-    .channel_mask   (channel_mask),
-    .common_delay   (common_delay),
-    .ref_amplitude  (ref_amplitude),
-    .carrier_period (carrier_period),
-    .sample_scale   (sample_scale),
-    .half_pitch     (half_pitch),
-    .rx_pos_x       (rx_pos_x),
-    .rx_pos_y       (rx_pos_y),
-    .rx_pos_z       (rx_pos_z),
-    .feed_req       (feed_req),
-    .feed_addr      (feed_addr),
-    .act_rdata      (act_rdata),
-    .ref_req        (ref_req),
-    .ref_addr       (ref_addr),
-    .ref_rdata      (ref_rdata),
-    .cor_we         (cor_we),
-    .cor_waddr      (cor_waddr),
-    .cor_wdata      (cor_wdata)
+    .gclk             (gclk),
+    .rst_n            (rst_clk_n),
+    .elem_start       (elem_start),
+    .elem_id          (elem_id),
+    .elem_arrival_sum (elem_arrival_sum),
+    .bank_sel         (bank_sel),
+    .corr_busy        (corr_busy),
+    .elem_done        (elem_done),
+    .no_signal        (no_signal),
+    .ref_select       (ref_select),
+    .avg_log2         (avg_log2),
+    .channel_mask     (channel_mask),
+    .common_delay     (common_delay),
+    .ref_amplitude    (ref_amplitude),
+    .carrier_period   (carrier_period),
+    .sample_scale     (sample_scale),
+    .half_pitch       (half_pitch),
+    .rx_pos_x         (rx_pos_x),
+    .rx_pos_y         (rx_pos_y),
+    .rx_pos_z         (rx_pos_z),
+    .feed_req         (feed_req),
+    .feed_addr        (feed_addr),
+    .act_rdata        (act_rdata),
+    .ref_req          (ref_req),
+    .ref_addr         (ref_addr),
+    .ref_rdata        (ref_rdata),
+    .cor_we           (cor_we),
+    .cor_waddr        (cor_waddr),
+    .cor_wdata        (cor_wdata)
   );
 
 endmodule

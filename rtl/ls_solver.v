@@ -4,7 +4,7 @@ module ls_solver (
   input              rst_n,
   input              elem_start,
   input        [7:0] elem_id,
-  input       [19:0] elem_cycle_sum,
+  input       [27:0] elem_arrival_sum,
   output reg         corr_busy,
   output reg         elem_done,
   output reg         no_signal,
@@ -61,7 +61,7 @@ module ls_solver (
   reg                silent;
 
   // Element terms
-  reg         [27:0] phase_offset;
+  reg  signed [28:0] sample_offset;
   reg  signed [20:0] element_x;
   reg  signed [20:0] element_y;
 
@@ -133,6 +133,10 @@ module ls_solver (
   wire signed [19:0] receiver_z = rx_pos_z[20 * channel +: 20];
   wire [3:0] channel_count = {3'd0, channel_mask[0]} + {3'd0, channel_mask[1]} + {3'd0, channel_mask[2]} + {3'd0, channel_mask[3]} + {3'd0, channel_mask[4]} + {3'd0, channel_mask[5]} + {3'd0, channel_mask[6]} + {3'd0, channel_mask[7]};
 
+  // Add the lag to the sample offset. The lag is taken as unsigned because an interpolated lag
+  // is at least 128 and lag 0 is not interpolated.
+  wire [29:0] measured_delay = {14'd0, peak_lag} + {sample_offset[28], sample_offset};
+
   // Take magnitudes
   wire [21:0] magnitude_x = distance_x[21] ? 22'd0 - distance_x : distance_x;
   wire [21:0] magnitude_y = distance_y[21] ? 22'd0 - distance_y : distance_y;
@@ -193,7 +197,7 @@ module ls_solver (
   always @(*) begin
     case (state)
       OFFSET: begin
-        multiply_a = {11'd0, elem_cycle_sum};
+        multiply_a = {3'd0, elem_arrival_sum};
         multiply_b = {6'd0, sample_scale};
       end
       ELEMENT_X: begin
@@ -466,8 +470,9 @@ module ls_solver (
 
   // Keep element terms
   always @(posedge clk) begin
+    // Take the mean arrival edge less the mean window sample, 127.5 samples of 256 du
     if ((state == OFFSET) && done)
-      phase_offset <= product[35:8] >> log2_count;
+      sample_offset <= {1'b0, product[43:16] >> log2_count} - 29'd32640;
     if ((state == ELEMENT_X) && done)
       element_x <= product[20:0];
     if ((state == ELEMENT_Y) && done)
@@ -476,9 +481,9 @@ module ls_solver (
 
   // Form channel terms
   always @(posedge clk) begin
-    // Take tau as unsigned because an interpolated lag is at least 128 and lag 0 is not interpolated
+    // Limit tau at zero
     if (state == DISTANCE) begin
-      tau <= {13'd0, peak_lag} + {1'b0, phase_offset};
+      tau <= measured_delay[29] ? 29'd0 : measured_delay[28:0];
       distance_x <= {{2{receiver_x[19]}}, receiver_x} - {element_x[20], element_x};
       distance_y <= {{2{receiver_y[19]}}, receiver_y} - {element_y[20], element_y};
       distance_z <= {{2{receiver_z[19]}}, receiver_z};

@@ -16,7 +16,7 @@ module rx_capture (
   output             burst,
   output reg         firing_done,
   output reg         firing_abort,
-  output reg [19:0]  cycle_sum,
+  output reg [27:0]  arrival_sum,
   output reg         cap_req,
   output reg         cap_we,
   output reg [7:0]   cap_addr,
@@ -34,7 +34,7 @@ module rx_capture (
   reg         in_window;
   reg [11:0]  skip_count;
   reg [7:0]   sample_index;
-  reg [15:0]  cycle_count;
+  reg [15:0]  edge_count;
   reg [2:0]   pipe;
   reg [2:0]   pipe_last;
 
@@ -96,8 +96,8 @@ module rx_capture (
       in_window <= 1'b0;
       skip_count <= 12'd0;
       sample_index <= 8'd0;
-      cycle_count <= 16'd0;
-      cycle_sum <= 20'd0;
+      edge_count <= 16'd0;
+      arrival_sum <= 28'd0;
       firing_abort <= 1'b0;
     end else begin
       // Arm on the accepted request
@@ -134,16 +134,16 @@ module rx_capture (
         sample_index <= sample_index + 8'd1;
       end
 
-      // Count edges from the code to the first window sample
+      // Count edges from the code to the last window sample
       if (fire_accepted) begin
-        cycle_count <= 16'd1;
-      end else if (counting & ~in_window) begin
-        cycle_count <= cycle_count + 16'd1;
+        edge_count <= 16'd1;
+      end else if (counting) begin
+        edge_count <= edge_count + 16'd1;
       end
 
-      // Sum the edge counts over the firings
-      if (window_start) begin
-        cycle_sum <= first_firing ? {4'd0, cycle_count} : cycle_sum + {4'd0, cycle_count};
+      // Sum the arrival edges of every window sample over the firings
+      if (take) begin
+        arrival_sum <= (window_start & first_firing) ? {12'd0, edge_count} : arrival_sum + {12'd0, edge_count};
       end
 
       firing_abort <= abort;
