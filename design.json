@@ -41,8 +41,22 @@
     "files": ["tb/tb_lacebark.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fullscale",
+      "+test=phases",
+      "+test=fold_limits",
+      "+test=long_delay",
+      "+test=burst",
+      "+test=apb_owners",
+      "+test=fb_reset",
+      "+test=presetn",
+      "+test=resets",
+      "+test=tap_bist",
+      "+test=stress"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lacebark_model.py",

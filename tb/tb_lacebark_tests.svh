@@ -1,0 +1,848 @@
+// Test runs
+
+  // The reference model accepts a fitted delay within this many delay units of the planted one.
+  localparam int DELAY_TOLERANCE_DU = 20;
+
+  bit     background_done = 0;
+
+  function automatic real test_watchdog_ns(input string name);
+    case (name)
+      "workload":    return 1_500_000.0;
+      "long_delay":  return 2_500_000.0;
+      "apb_owners":  return 1_500_000.0;
+      "resets":      return 1_500_000.0;
+      "fb_reset":    return 100_000.0;
+      "presetn":     return 300_000.0;
+      default:       return 1_000_000.0;
+    endcase
+  endfunction
+
+  // run a sweep in the background, so that the test can act during it
+  task automatic sweep_in_background(input bit expect_result);
+    background_done = 0;
+    fork
+      begin
+        run_sweep(expect_result);
+        background_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic fold_in_background(input logic [3:0] law_mask);
+    background_done = 0;
+    fork
+      begin
+        run_fold(law_mask);
+        background_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_background(input string what, input longint timeout_cycles);
+    longint limit = cycle + timeout_cycles;
+    while (!background_done && cycle < limit) @(posedge pclk);
+    if (!background_done) fail($sformatf("%s still running after %0d cycles", what, timeout_cycles));
+  endtask
+
+  // run the workload and measure element time and the IR window
+  task automatic test_workload();
+    logic [31:0] data;
+    logic [31:0] events;
+    longint      observed_low = -1;
+    longint      observed_high = -1;
+    longint      close;
+    int          element_cycles;
+    int          next_firing;
+    real         correlation_start_ns;
+    real         span_start_ns;
+    real         span_end_ns;
+
+    reset_all(300.0);
+    load_case("workload");
+    program_case(case_has_fold, case_has_fold);
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << EVENT_CAL_DONE);
+    irq_first_high_cycle = -1;
+
+    run_sweep(1);
+
+    // check irq for CAL_DONE alone
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq low after CAL_DONE with CAL_DONE enabled");
+    if (irq_first_high_cycle >= 0 && irq_first_high_cycle < element_done_low[element_count - 1])
+      fail($sformatf("irq rose at cycle %0d, before the last element finished", irq_first_high_cycle));
+    apb_write(ADDR_EVENTS, EVENT_MASK);
+    apb_expect(ADDR_EVENTS, 32'h0, "EVENTS after clearing");
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq still high after EVENTS were cleared");
+
+    check_corrections();
+
+    // compare the element time with the bench's own observation
+    for (int k = 0; k < element_count; k++) begin
+      close = element_close_edge[first_element + k];
+      if (close < 0 || element_done_high[k] < 0) begin
+        fail($sformatf("no observation for element %0d", first_element + k));
+        continue;
+      end
+      if (element_done_low[k] - close - 64 > observed_low) observed_low = element_done_low[k] - close - 64;
+      if (element_done_high[k] - close > observed_high) observed_high = element_done_high[k] - close;
+    end
+    apb_read(ADDR_ELEMENT_CYCLES, data);
+    element_cycles = int'(data[15:0]);
+    progress($sformatf("ELEMENT_CYCLES %0d, observed between %0d and %0d", element_cycles, observed_low, observed_high));
+    if (data[31:16] != 0) fail($sformatf("ELEMENT_CYCLES %08h has unused bits set", data));
+    if (element_cycles < observed_low || element_cycles > observed_high)
+      fail($sformatf("ELEMENT_CYCLES %0d outside the observed %0d to %0d", element_cycles, observed_low, observed_high));
+    if (element_cycles < CORRELATION_CYCLES)
+      fail($sformatf("ELEMENT_CYCLES %0d below the %0d cycles of correlation alone", element_cycles, CORRELATION_CYCLES));
+    if (element_cycles >= ELEMENT_CYCLES_GOAL)
+      fail($sformatf("ELEMENT_CYCLES %0d not under %0d", element_cycles, ELEMENT_CYCLES_GOAL));
+
+    // Correlation of the first element runs for CORRELATION_CYCLES from the close of its last window,
+    // while the second element's second firing is averaged (read, add, write). The window of that
+    // firing, clipped to the correlation with 64 cycles of margin at each end, is the IR condition.
+    if (element_count < 2 || firings_per_element < 2)
+      fail("workload case too small for the IR window");
+    else begin
+      next_firing = firings_per_element + 1;
+      correlation_start_ns = window_close_time[firings_per_element - 1];
+      span_start_ns = window_open_time[next_firing];
+      span_end_ns = window_close_time[next_firing];
+      if (span_start_ns < correlation_start_ns + 64.0 * clk_period) span_start_ns = correlation_start_ns + 64.0 * clk_period;
+      if (span_end_ns > correlation_start_ns + (CORRELATION_CYCLES - 64) * clk_period)
+        span_end_ns = correlation_start_ns + (CORRELATION_CYCLES - 64) * clk_period;
+      if (span_end_ns - span_start_ns < 1000.0 * clk_period)
+        fail($sformatf("IR window %0.1f to %0.1f ns shorter than 1000 cycles", span_start_ns, span_end_ns));
+    end
+
+    if (case_has_fold) begin
+      expect_case_fold();
+      run_fold(case_law_mask);
+    end
+
+    $display("FIGURE element_cycles %0d", element_cycles);
+    $display("FIGURE ir_window_start_ns %0d", longint'(span_start_ns));
+    $display("FIGURE ir_window_end_ns %0d", longint'(span_end_ns));
+  endtask
+
+  // sweep one case, check corrections and fold
+  task automatic test_sweep_case(input string name);
+    reset_all(300.0);
+    load_case(name);
+    if (name == "long_delay") firing_wait_maximum = 8;
+    program_case(case_has_fold, case_has_fold);
+    run_sweep(1);
+    check_corrections();
+    if (name == "fullscale") check_capture_banks(8);
+    if (case_has_fold) begin
+      expect_case_fold();
+      run_fold(case_law_mask);
+    end
+  endtask
+
+  // check that firings at every phase of the stream give one delay
+  task automatic test_phases();
+    int delay;
+    int truth_delay;
+    int smallest = 32767;
+    int largest = -32768;
+    logic [31:0] data;
+
+    test_sweep_case("phases");
+    for (int element = first_element; element <= last_element; element++) begin
+      apb_read(memory_address(MEMORY_CORRECTION, element), data);
+      delay = int'($signed(data[31:16]));
+      truth_delay = int'($signed(truth_word[element][31:16]));
+      progress($sformatf("element %0d delay correction %0d du, planted %0d du", element, delay, truth_delay));
+      if (delay - truth_delay > DELAY_TOLERANCE_DU || truth_delay - delay > DELAY_TOLERANCE_DU)
+        fail($sformatf("element %0d delay %0d du, planted %0d du, beyond %0d du", element, delay, truth_delay, DELAY_TOLERANCE_DU));
+      if (delay < smallest) smallest = delay;
+      if (delay > largest) largest = delay;
+    end
+    if (largest - smallest > DELAY_TOLERANCE_DU)
+      fail($sformatf("fitted delays spread over %0d du, beyond %0d du", largest - smallest, DELAY_TOLERANCE_DU));
+  endtask
+
+  // fold at the field limits from a preloaded table
+  task automatic test_fold_limits();
+    int element;
+    reset_all(300.0);
+    load_case("fold_limits");
+    program_case(1, 1);
+    expect_case_fold();
+    run_fold(case_law_mask);
+
+    // check that the fold left the stored tables alone
+    for (int i = 0; i < 8; i++) begin
+      element = random_range(0, 255);
+      apb_expect(memory_address(MEMORY_CORRECTION, element), cor_init_word[element], "correction table after the fold");
+      for (int law = 0; law < 4; law++)
+        if (case_law_mask[law])
+          apb_expect(memory_address(MEMORY_LAW + law, element), law_word[256 * law + element], "focal law after the fold");
+    end
+  endtask
+
+  // sweep with foreign codes, codes during bursts and restarts
+  task automatic test_burst();
+    burst_noise = 1;
+    fb_random = 1;
+    rx_junk_when_idle = 1;
+    test_sweep_case("burst");
+    if (restarts_expected < 2) fail($sformatf("only %0d of the two planned restarts happened", restarts_expected));
+    progress($sformatf("%0d edges of seq_burst", burst_edges_total));
+  endtask
+
+  // access every memory once each way and check the response its owners allow
+  logic [31:0] probe_value [0:MEMORIES-1];
+  int          probe_word [0:MEMORIES-1];
+
+  task automatic probe_memories(input string phase, input bit sweep_busy, input bit fold_busy, input bit bist_busy);
+    bit          busy;
+    logic [31:0] data;
+    logic        error;
+    int          refused = 0;
+    for (int m = 0; m < MEMORIES; m++) begin
+      busy = bist_busy || (m <= MEMORY_REFERENCE && sweep_busy) || (m == MEMORY_CORRECTION && (sweep_busy || fold_busy)) ||
+             (m >= MEMORY_LAW && fold_busy);
+
+      if (m < MEMORY_REFERENCE || busy) begin
+        apb_write_status(memory_address(m, probe_word[m]), ~probe_value[m], error);
+        if (error !== 1'b1) fail($sformatf("%s: write to memory %0d accepted", phase, m));
+        else refused++;
+      end else begin
+        apb_write_status(memory_address(m, probe_word[m]), probe_value[m], error);
+        if (error !== 1'b0) fail($sformatf("%s: write to memory %0d refused while its owner is idle", phase, m));
+      end
+
+      apb_read_status(memory_address(m, probe_word[m]), data, error);
+      if (busy) begin
+        if (error !== 1'b1) fail($sformatf("%s: read of memory %0d accepted", phase, m));
+        else refused++;
+      end else begin
+        if (error !== 1'b0) fail($sformatf("%s: read of memory %0d refused while its owner is idle", phase, m));
+        else if (m >= MEMORY_REFERENCE && data !== probe_value[m])
+          fail($sformatf("%s: memory %0d word %0d reads %08h, expected %08h", phase, m, probe_word[m], data, probe_value[m]));
+      end
+    end
+    progress($sformatf("memories probed during %s, %0d accesses refused", phase, refused));
+  endtask
+
+  task automatic check_probes(input string phase);
+    for (int m = MEMORY_REFERENCE; m < MEMORIES; m++)
+      apb_expect(memory_address(m, probe_word[m]), probe_value[m], $sformatf("memory %0d after %s", m, phase));
+  endtask
+
+  // check field widths, RW1C and irq against each enable, then restore the case registers
+  task automatic check_register_fields();
+    logic [15:0] address [0:32];
+    logic [31:0] mask [0:32];
+    logic [31:0] events;
+    logic [31:0] data;
+    int          count = 0;
+
+    address[count] = ADDR_IRQ_ENABLE;     mask[count] = EVENT_MASK;   count++;
+    address[count] = ADDR_CAL_CFG;        mask[count] = 32'hFFFF_FF0F; count++;
+    address[count] = ADDR_WINDOW_DELAY;   mask[count] = 32'h0000_0FFF; count++;
+    address[count] = ADDR_COMMON_DELAY;   mask[count] = 32'h00FF_FFFF; count++;
+    address[count] = ADDR_REF_AMPLITUDE;  mask[count] = 32'h07FF_FFFF; count++;
+    address[count] = ADDR_CARRIER_PERIOD; mask[count] = 32'h000F_FFFF; count++;
+    address[count] = ADDR_SAMPLE_SCALE;   mask[count] = 32'h0000_FFFF; count++;
+    address[count] = ADDR_HALF_PITCH;     mask[count] = 32'h0000_FFFF; count++;
+    address[count] = ADDR_FOLD_CFG;       mask[count] = 32'h0000_000F; count++;
+    for (int c = 0; c < 8; c++) begin
+      address[count] = ADDR_RX_X + 16'(4 * c); mask[count] = 32'h000F_FFFF; count++;
+      address[count] = ADDR_RX_Y + 16'(4 * c); mask[count] = 32'h000F_FFFF; count++;
+      address[count] = ADDR_RX_Z + 16'(4 * c); mask[count] = 32'h000F_FFFF; count++;
+    end
+
+    for (int i = 0; i < count; i++) begin
+      apb_write(address[i], 32'hFFFF_FFFF);
+      apb_expect(address[i], mask[i], "register written with all ones");
+      apb_write(address[i], 32'h0);
+      apb_expect(address[i], 32'h0, "register written with zero");
+    end
+
+    // clear one event at a time
+    apb_read(ADDR_EVENTS, events);
+    if (!events[EVENT_CAL_DONE] || !events[EVENT_ELEMENT_DONE])
+      fail($sformatf("EVENTS %08h lacks CAL_DONE or ELEMENT_DONE after a sweep", events));
+    apb_write(ADDR_EVENTS, 32'h0);
+    apb_expect(ADDR_EVENTS, events, "EVENTS after writing zero");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << EVENT_FOLD_DONE);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high for FOLD_DONE, which is not set");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << EVENT_ELEMENT_DONE);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq low with ELEMENT_DONE set and enabled");
+    apb_write(ADDR_EVENTS, 32'h1 << EVENT_CAL_DONE);
+    apb_expect(ADDR_EVENTS, events & ~(32'h1 << EVENT_CAL_DONE), "EVENTS after clearing CAL_DONE");
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq fell when another event was cleared");
+    apb_write(ADDR_EVENTS, 32'h1 << EVENT_ELEMENT_DONE);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0) fail("irq high after ELEMENT_DONE was cleared");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    apb_write(ADDR_EVENTS, EVENT_MASK);
+    apb_expect(ADDR_EVENTS, 32'h0, "EVENTS after clearing all");
+
+    program_registers();
+    apb_write(ADDR_FOLD_CFG, 32'h1);
+    progress($sformatf("%0d register fields checked", count));
+  endtask
+
+  task automatic test_apb_owners();
+    logic [31:0] correction_table [0:255];
+    logic [31:0] law_table [0:255];
+    logic [32:0] folded;
+    logic [23:0] status;
+    logic [31:0] data;
+    longint      limit;
+
+    reset_all(300.0);
+    load_case("small");
+    program_case(0, 0);
+
+    // write the tables the fold will read
+    progress("writing correction table and focal law 0");
+    for (int element = 0; element < 256; element++) begin
+      correction_table[element] = swept(element) ? expect_cor[element] : random32();
+      law_table[element] = random32();
+      if (!swept(element)) apb_write(memory_address(MEMORY_CORRECTION, element), correction_table[element]);
+      apb_write(memory_address(MEMORY_LAW, element), law_table[element]);
+    end
+    apb_write(ADDR_FOLD_CFG, 32'h1);
+
+    // choose probe words of known content
+    for (int m = 0; m < MEMORIES; m++) probe_word[m] = random_range(0, 255);
+    probe_word[MEMORY_REFERENCE] = {~reference_select, 7'(random_range(0, 127))};
+    if (swept(probe_word[MEMORY_CORRECTION])) probe_word[MEMORY_CORRECTION] = (last_element + 1) % 256;
+    for (int m = 0; m < MEMORIES; m++) probe_value[m] = random32();
+    probe_value[MEMORY_CORRECTION] = correction_table[probe_word[MEMORY_CORRECTION]];
+    probe_value[MEMORY_LAW] = law_table[probe_word[MEMORY_LAW]];
+    for (int m = MEMORY_REFERENCE; m < MEMORIES; m++)
+      if (m != MEMORY_CORRECTION && m != MEMORY_LAW) apb_write(memory_address(m, probe_word[m]), probe_value[m]);
+
+    // check register access rules
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    apb_expect_error(1'b1, ADDR_ID, 32'h0, "write to ID");
+    apb_expect_error(1'b1, ADDR_STATUS, 32'h0, "write to STATUS");
+    apb_expect_error(1'b1, ADDR_ELEMENT_CYCLES, 32'h0, "write to ELEMENT_CYCLES");
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h3, "CTRL with both starts");
+    apb_expect_error(1'b0, 16'h0038, 32'h0, "read of an unmapped register");
+    apb_expect_error(1'b1, 16'h0A00, 32'h0, "write to an unmapped register");
+    apb_expect_error(1'b0, memory_address(MEMORIES, 0), 32'h0, "read beyond the memories");
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL reads 0");
+
+    // sweep with accesses during capture and correlation
+    sweep_in_background(1);
+    limit = cycle + 100000;
+    while (!(firing_state == FIRING_CAPTURE && sample_index > window_delay + 8 || cycle > limit)) @(posedge clk);
+    sweep_polls_paused = 1;
+    probe_memories("capture", 1, 0, 0);
+    if (firing_state != FIRING_CAPTURE) fail("capture window closed before the probes ended");
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h1, "CAL_START during a sweep");
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h2, "FOLD_START during a sweep");
+    sweep_polls_paused = 0;
+    while (!(firings_completed == fire_total || cycle > limit)) @(posedge clk);
+    wait_cycles(200);
+    sweep_polls_paused = 1;
+    probe_memories("correlation", 1, 0, 0);
+    sweep_polls_paused = 0;
+    wait_background("sweep", 60000);
+    check_corrections();
+    check_probes("the sweep");
+    check_capture_banks(4);
+    check_register_fields();
+
+    // fold with accesses while it runs
+    for (int element = 0; element < 256; element++) begin
+      folded = fold_result(law_table[element], correction_table[element], carrier_period);
+      fold_expect[element] = folded[31:0];
+    end
+    commit_expect = 4'h0;
+    for (int element = 0; element < 256; element++) begin
+      folded = fold_result(law_table[element], correction_table[element], carrier_period);
+      commit_expect[0] = commit_expect[0] | folded[32];
+    end
+    ready_percent = 8;
+    fold_in_background(4'h1);
+    while (!(fold_messages > 8 || cycle > limit + 100000)) @(posedge clk);
+    probe_memories("fold", 0, 1, 0);
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h1, "CAL_START during a fold");
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h2, "FOLD_START during a fold");
+    if (!fold_on || fold_messages_done) fail("fold ended before the accesses were made");
+    wait_background("fold", 100000);
+    ready_percent = 70;
+    check_probes("the fold");
+
+    // sweep again, with fold and BIST requests during it
+    sweep_in_background(0);
+    while (!(firing_state == FIRING_CAPTURE || cycle > limit + 300000)) @(posedge clk);
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h2, "FOLD_START during a sweep");
+    progress("MBIST start requested during the sweep");
+    mbist_control(1'b1, 2'd0);
+    wait_background("sweep with a held BIST request", 60000);
+
+    // check that BIST owns every memory once the sweep is over
+    apb_read(ADDR_STATUS, data);
+    if (!data[2]) fail($sformatf("STATUS %08h without BIST_OWNS after the sweep that held BIST off", data));
+    probe_memories("BIST", 0, 0, 1);
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h1, "CAL_START during BIST");
+    apb_expect_error(1'b1, ADDR_CTRL, 32'h2, "FOLD_START during BIST");
+    mbist_wait_done(20000, status);
+    if (status[23:1] != 0) fail($sformatf("MBIST_STATUS %06h shows a failure", status));
+    mbist_control(1'b0, 2'd0);
+    wait_cycles(20);
+    apb_read(ADDR_STATUS, data);
+    if (data[2]) fail("BIST_OWNS still high after BIST finished");
+    apb_write(memory_address(MEMORY_LAW + 2, 9), 32'hA5C3_0F96);
+    apb_expect(memory_address(MEMORY_LAW + 2, 9), 32'hA5C3_0F96, "focal law after BIST");
+  endtask
+
+  // pulse rst_n under a stream of random bus codes
+  task automatic test_fb_reset();
+    fb_random = 1;
+    rx_junk_when_idle = 1;
+    ready_percent = 50;
+    reset_all(300.0);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(random_range(20, 200));
+      #(random32() % 7);
+      progress($sformatf("rst_n pulse %0d", i));
+      pulse_resets(RESET_CLK, (i == 3) ? 1000.0 : RESET_MINIMUM_NS);
+    end
+    wait_cycles(50);
+    pulse_resets(RESET_APB | RESET_TAP, RESET_MINIMUM_NS);
+    wait_cycles(50);
+    pulse_resets(RESET_CLK | RESET_APB | RESET_TAP, RESET_MINIMUM_NS);
+    wait_cycles(100);
+    progress($sformatf("fb_out checked over %0d edges", cycle - 3));
+  endtask
+
+  // pulse presetn in every cycle of a write and of a read crossing
+  task automatic test_presetn();
+    logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic        error;
+    bit          completed;
+    int          write_length;
+    int          read_length;
+    int          length;
+    logic [15:0] target;
+
+    reset_all(300.0);
+    apb_write(ADDR_RX_Y, 32'h000B_EEF5);
+
+    apb_access(1'b1, ADDR_HALF_PITCH, 32'h0000_1111, -1, 0, data, error, completed, write_length);
+    apb_access(1'b0, ADDR_HALF_PITCH, 32'h0, -1, 0, data, error, completed, read_length);
+    progress($sformatf("a write takes %0d pclk cycles, a read %0d", write_length, read_length));
+
+    for (int pass = 0; pass < 2; pass++) begin
+      target = (pass == 0) ? ADDR_HALF_PITCH : memory_address(MEMORY_LAW + 1, 33);
+      for (int c = 0; c <= write_length; c++) begin
+        old_value = (pass == 0) ? 32'(16'(random32())) : random32();
+        new_value = (pass == 0) ? 32'(16'(random32())) : random32();
+        apb_write(target, old_value);
+        apb_access(1'b1, target, new_value, c, RESET_APB, data, error, completed, length);
+        wait (presetn === 1'b1);
+        apb_read(target, data);
+        apb_read(target, again);
+        if (data !== old_value && data !== new_value)
+          fail($sformatf("presetn in write cycle %0d: %04h holds %08h, neither old %08h nor new %08h", c, target, data, old_value, new_value));
+        else if (c >= 2 && data !== new_value)
+          fail($sformatf("presetn in write cycle %0d: %04h holds the old value after its crossing began", c, target));
+        if (again !== data) fail($sformatf("presetn in write cycle %0d: %04h changed from %08h to %08h", c, target, data, again));
+      end
+    end
+    progress("presetn swept over a write crossing");
+
+    for (int c = 0; c <= read_length; c++) begin
+      old_value = random32() & 32'h000F_FFFF;
+      apb_write(ADDR_RX_X, old_value);
+      apb_access(1'b0, ADDR_RX_X, 32'h0, c, RESET_APB, data, error, completed, length);
+      wait (presetn === 1'b1);
+      apb_expect(ADDR_RX_Y, 32'h000B_EEF5, $sformatf("first read after presetn in read cycle %0d", c));
+      apb_expect(ADDR_RX_X, old_value, $sformatf("second read after presetn in read cycle %0d", c));
+    end
+    progress("presetn swept over a read crossing");
+  endtask
+
+  // drive random levels on every input
+  task automatic random_inputs(input real length_ns);
+    real stop_time = $realtime + length_ns;
+    fb_random = 1;
+    rx_junk_when_idle = 1;
+    while ($realtime < stop_time) begin
+      #(3.3);
+      paddr = 16'(random32());
+      psel = random32() % 2;
+      penable = random32() % 2;
+      pwrite = random32() % 2;
+      pwdata = random32();
+      tms = random32() % 2;
+      tdi = random32() % 2;
+    end
+    psel = 1'b0;
+    penable = 1'b0;
+    tms = 1'b1;
+    fb_random = 0;
+    rx_junk_when_idle = 0;
+  endtask
+
+  // read and replace the scan configuration
+  task automatic scan_cfg_exchange(input logic [5:0] write_value, output logic [5:0] read_value);
+    logic [31:0] data;
+    tap_instruction(IR_SCAN_CFG);
+    tap_shift_dr(6, {26'd0, write_value}, data);
+    read_value = data[5:0];
+  endtask
+
+  task automatic check_reset_values(input string what);
+    logic [31:0] data;
+    logic [5:0]  scan_cfg;
+    logic        error;
+    int          refused = 0;
+
+    // retry while the clk-domain reset still refuses access
+    for (int tries = 0; tries < 20; tries++) begin
+      apb_read_status(ADDR_ID, data, error);
+      if (!error) break;
+      refused++;
+    end
+    if (error) fail({what, ": APB still refused"});
+    else if (data !== ID_VALUE) fail($sformatf("%s: ID %08h", what, data));
+    progress($sformatf("%s: first %0d accesses refused", what, refused));
+    apb_expect(ADDR_ID, ID_VALUE, {what, ": ID"});
+    apb_expect(ADDR_CAL_CFG, CAL_CFG_RESET, {what, ": CAL_CFG"});
+    apb_read(ADDR_STATUS, data);
+    if ((data & 32'h01FF_0007) != 0) fail($sformatf("%s: STATUS %08h", what, data));
+    apb_expect(ADDR_EVENTS, 32'h0, {what, ": EVENTS"});
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE"});
+    apb_expect(ADDR_WINDOW_DELAY, 32'h0, {what, ": WINDOW_DELAY"});
+    apb_expect(ADDR_SAMPLE_SCALE, 32'd8456, {what, ": SAMPLE_SCALE"});
+    apb_expect(ADDR_HALF_PITCH, 32'h0, {what, ": HALF_PITCH"});
+    apb_expect(ADDR_FOLD_CFG, 32'hF, {what, ": FOLD_CFG"});
+    apb_expect(ADDR_RX_Z + 16'h1C, 32'h0, {what, ": RX_Z[7]"});
+    if (irq !== 1'b0) fail({what, ": irq high"});
+    if (seq_valid !== 1'b0) fail({what, ": seq_valid high"});
+    tap_expect_idcode({what, ": TAP"});
+    scan_cfg_exchange(6'h3E, scan_cfg);
+    if (scan_cfg !== 6'h3E) fail($sformatf("%s: SCAN_CFG %02h, expected 3e", what, scan_cfg));
+  endtask
+
+  // write right after a clk-domain reset, which is refused with no effect or done
+  task automatic first_write_after_clk_reset(input logic [15:0] address, input logic [31:0] value, input logic [31:0] reset_value);
+    logic        error;
+    logic        read_error;
+    logic [31:0] data;
+    apb_write_status(address, value, error);
+    for (int tries = 0; tries < 20; tries++) begin
+      apb_read_status(address, data, read_error);
+      if (!read_error) break;
+    end
+    if (read_error) fail($sformatf("reads of %04h still refused after rst_n", address));
+    else if (error && data !== reset_value) fail($sformatf("refused write after rst_n changed %04h to %08h", address, data));
+    else if (!error && data !== value) fail($sformatf("accepted write after rst_n left %04h at %08h", address, data));
+  endtask
+
+  task automatic wait_no_messages(input longint count, input string what);
+    int messages_before = messages_accepted;
+    wait_cycles(count);
+    if (messages_accepted != messages_before) fail($sformatf("%0d sequencer messages after %s", messages_accepted - messages_before, what));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [5:0]  scan_cfg;
+    logic        error;
+    logic        write_error;
+    bit          completed;
+    int          length;
+    int          write_length;
+    int          c;
+    int          masks [0:2];
+    longint      limit;
+    logic [15:0] target;
+
+    // apply every reset together from a random state
+    progress("random inputs, then every reset together");
+    random_inputs(400.0);
+    pulse_resets(RESET_CLK | RESET_APB | RESET_TAP, RESET_MINIMUM_NS);
+    seq_checks_on = 1;
+    apb_checks_on = 1;
+    irq_checks_on = 1;
+    check_reset_values("all resets together");
+
+    load_case("small");
+    program_case(0, 0);
+
+    // reset the clk domain during a sweep
+    progress("rst_n during a sweep");
+    scan_cfg_exchange(6'h2A, scan_cfg);
+    arm_sweep_stimulus();
+    apb_write(ADDR_CTRL, 32'h1);
+    limit = cycle + 50000;
+    while (!(firing_state == FIRING_CAPTURE && sample_index > window_delay + 20 || cycle > limit)) @(posedge clk);
+    sweep_on = 0;
+    firing_state = FIRING_IDLE;
+    pulse_resets(RESET_CLK, RESET_MINIMUM_NS);
+    first_write_after_clk_reset(ADDR_HALF_PITCH, 32'h0000_1234, 32'h0);
+    apb_expect(ADDR_CAL_CFG, CAL_CFG_RESET, "CAL_CFG after rst_n");
+    apb_read(ADDR_STATUS, data);
+    if ((data & 32'h01FF_0007) != 0) fail($sformatf("STATUS %08h after rst_n during a sweep", data));
+    scan_cfg_exchange(6'h3E, scan_cfg);
+    if (scan_cfg !== 6'h2A) fail($sformatf("SCAN_CFG %02h after rst_n, expected 2a", scan_cfg));
+    wait_no_messages(3000, "rst_n during a sweep");
+
+    // reset the clk domain while a FIRE waits for seq_ready
+    for (int variant = 0; variant < 2; variant++) begin
+      progress($sformatf("rst_n while a FIRE is offered, seq_ready %0d", variant));
+      program_registers();
+      ready_forced = 1;
+      ready_forced_value = 0;
+      arm_sweep_stimulus();
+      apb_write(ADDR_CTRL, 32'h1);
+      limit = cycle + 20000;
+      while (!(seq_previous_valid || cycle > limit)) @(posedge clk);
+      if (!seq_previous_valid) fail("no FIRE offered after CAL_START");
+      wait_cycles(10);
+      sweep_on = 0;
+      seq_content_checks = 0;
+      ready_forced_value = variant;
+      pulse_resets(RESET_CLK, RESET_MINIMUM_NS);
+      ready_forced = 0;
+      firing_state = FIRING_IDLE;
+      wait_no_messages(2000, "rst_n while a FIRE was offered");
+      seq_content_checks = 1;
+    end
+
+    // reset the clk domain during a fold
+    progress("rst_n during a fold");
+    seq_content_checks = 0;
+    ready_percent = 50;
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_cycles(300);
+    pulse_resets(RESET_CLK, RESET_MINIMUM_NS);
+    first_write_after_clk_reset(ADDR_WINDOW_DELAY, 32'h0000_0123, 32'h0);
+    wait_cycles(10);
+    wait_no_messages(2000, "rst_n during a fold");
+    seq_content_checks = 1;
+    ready_percent = 70;
+
+    // access APB while rst_n is low
+    progress("APB transfers while rst_n is low");
+    fork
+      pulse_resets(RESET_CLK, 800.0);
+    join_none
+    repeat (2) @(posedge pclk);
+    apb_access(1'b0, ADDR_ID, 32'h0, -1, 0, data, error, completed, length);
+    if (!error || data !== 32'h0) fail($sformatf("read of ID during rst_n: pslverr %0b, prdata %08h", error, data));
+    apb_access(1'b1, ADDR_HALF_PITCH, 32'h0000_4321, -1, 0, data, error, completed, length);
+    if (!error) fail("write during rst_n completed without pslverr");
+    wait (rst_n === 1'b1);
+    first_write_after_clk_reset(ADDR_HALF_PITCH, 32'h0000_5678, 32'h0);
+
+    // pulse presetn alone during a sweep
+    progress("presetn during a sweep");
+    program_registers();
+    apb_write(ADDR_FOLD_CFG, 32'h0000_0005);
+    sweep_in_background(1);
+    limit = cycle + 50000;
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(random_range(500, 1500));
+      apb_access(1'b0, ADDR_STATUS, 32'h0, i, RESET_APB, data, error, completed, length);
+      wait (presetn === 1'b1);
+    end
+    wait_background("sweep with presetn pulses", 60000);
+    check_corrections();
+    apb_expect(ADDR_FOLD_CFG, 32'h0000_0005, "FOLD_CFG after presetn");
+
+    // reset the TAP alone
+    progress("trst_n alone");
+    scan_cfg_exchange(6'h2A, scan_cfg);
+    tap_instruction(IR_BYPASS);
+    pulse_resets(RESET_TAP, RESET_MINIMUM_NS);
+    tap_expect_idcode("first TAP access after trst_n");
+    scan_cfg_exchange(6'h3E, scan_cfg);
+    if (scan_cfg !== 6'h3E) fail($sformatf("SCAN_CFG %02h after trst_n, expected 3e", scan_cfg));
+    apb_expect(ADDR_FOLD_CFG, 32'h0000_0005, "FOLD_CFG after trst_n");
+
+    // reset the TAP during BIST
+    progress("trst_n during BIST");
+    mbist_control(1'b1, 2'd0);
+    limit = cycle + 5000;
+    data = '0;
+    while (!data[2] && cycle < limit) apb_read(ADDR_STATUS, data);
+    if (!data[2]) fail("BIST_OWNS never rose after MBIST start");
+    wait_cycles(300);
+    pulse_resets(RESET_TAP, RESET_MINIMUM_NS);
+    fork
+      tap_expect_idcode("first TAP access after trst_n during BIST");
+      begin
+        apb_read(ADDR_STATUS, data);
+        apb_read(ADDR_STATUS, data);
+        if (data[2]) fail($sformatf("STATUS %08h: BIST_OWNS still high two reads after trst_n", data));
+      end
+    join
+    apb_write(memory_address(MEMORY_LAW + 3, 77), 32'h1357_9BDF);
+    apb_expect(memory_address(MEMORY_LAW + 3, 77), 32'h1357_9BDF, "focal law after BIST was stopped");
+    wait_cycles(400);
+
+    // pulse resets in every cycle of a write crossing
+    masks[0] = RESET_CLK;
+    masks[1] = RESET_APB;
+    masks[2] = RESET_CLK | RESET_APB | RESET_TAP;
+    target = memory_address(MEMORY_LAW + 1, 7);
+    apb_access(1'b1, target, 32'h0, -1, 0, data, error, completed, write_length);
+    for (int k = 0; k < 3; k++) begin
+      progress($sformatf("reset mask %0d in every cycle of a write, at ten clk phases", masks[k]));
+      for (int step = 0; step < 10 * (write_length + 1); step++) begin
+        c = step % (write_length + 1);
+        old_value = random32();
+        new_value = random32();
+        apb_write(target, old_value);
+
+        // Each pclk cycle moves clk by 0.65 ns against pclk, so ten rounds cover a whole clk period.
+        repeat (step / (write_length + 1)) @(posedge pclk);
+        apb_access(1'b1, target, new_value, c, masks[k], data, write_error, completed, length);
+        wait (rst_n === 1'b1 && presetn === 1'b1 && trst_n === 1'b1);
+        for (int tries = 0; tries < 20; tries++) begin
+          apb_read_status(target, data, error);
+          if (!error) break;
+        end
+        if (error) fail($sformatf("reads refused after reset mask %0d in cycle %0d", masks[k], c));
+        else if (data !== old_value && data !== new_value)
+          fail($sformatf("reset mask %0d in write cycle %0d left %08h, neither old %08h nor new %08h", masks[k], c, data, old_value, new_value));
+        else if (masks[k] == RESET_CLK && !completed)
+          fail($sformatf("write with rst_n in cycle %0d never completed", c));
+        else if (masks[k] == RESET_CLK && !write_error && data !== new_value)
+          fail($sformatf("write with rst_n in cycle %0d completed after %0d cycles without pslverr, but %04h kept its old value",
+                         c, length, target));
+        else if (masks[k] == RESET_APB && c >= 2 && data !== new_value)
+          fail($sformatf("presetn in write cycle %0d lost a write whose crossing had begun", c));
+      end
+    end
+    check_reset_values("after the reset sweep");
+  endtask
+
+  // check the TAP instructions and memory BIST
+  task automatic test_tap_bist();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [23:0] status;
+    logic [5:0]  scan_cfg;
+    logic [3:0]  captured;
+    longint      start;
+    longint      limit;
+
+    reset_all(300.0);
+    progress("IDCODE after trst_n");
+    tap_expect_idcode("after trst_n");
+
+    progress("BYPASS");
+    for (int pass = 0; pass < 2; pass++) begin
+      tap_instruction((pass == 0) ? IR_BYPASS : 4'b0011);
+      pattern = random32();
+      tap_shift_dr(32, pattern, data);
+      if (data[0] !== 1'b0 || data[31:1] !== pattern[30:0])
+        fail($sformatf("BYPASS shifted %08h out for %08h in", data, pattern));
+    end
+
+    progress("IDCODE after Test-Logic-Reset by TMS");
+    tap_reset_by_tms();
+    tap_expect_idcode("after Test-Logic-Reset");
+
+    // shift through the pause states
+    progress("Pause-IR and Pause-DR");
+    tap_shift_ir_paused(IR_IDCODE, captured);
+    if (captured !== 4'b0101) fail($sformatf("instruction register captured %04b through Pause-IR", captured));
+    tap_shift_dr_paused(32, random32(), 11, data);
+    if (data !== IDCODE_VALUE) fail($sformatf("IDCODE %08h through Pause-DR", data));
+
+    // capture and update with nothing shifted
+    progress("Capture straight to Update");
+    tap_instruction(IR_SCAN_CFG);
+    tap_capture_update(1'b0);
+    scan_cfg_exchange(6'h3E, scan_cfg);
+    if (scan_cfg !== 6'h3E) fail($sformatf("SCAN_CFG %02h after an empty update, expected 3e", scan_cfg));
+    tap_capture_update(1'b1);
+    pattern = random32();
+    tap_shift_dr(32, pattern, data);
+    if (data[0] !== 1'b0 || data[31:1] !== pattern[30:0])
+      fail($sformatf("instruction 0101 from an empty update shifted %08h out for %08h in, not BYPASS", data, pattern));
+
+    progress("SCAN_CFG");
+    scan_cfg_exchange(6'h16, scan_cfg);
+    if (scan_cfg !== 6'h3E) fail($sformatf("SCAN_CFG reset value %02h, expected 3e", scan_cfg));
+    scan_cfg_exchange(6'h3E, scan_cfg);
+    if (scan_cfg !== 6'h16) fail($sformatf("SCAN_CFG read back %02h, expected 16", scan_cfg));
+
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(3, 32'h0, data);
+    if (data[2:0] !== 3'b000) fail($sformatf("MBIST_CTRL reset value %0b", data[2:0]));
+    mbist_status(status);
+    if (status !== 24'h0) fail($sformatf("MBIST_STATUS %06h before any run", status));
+
+    for (int background = 0; background < 4; background++) begin
+      progress($sformatf("MBIST with background selection %0d", background));
+      start = cycle;
+      mbist_control(1'b1, 2'(background));
+      mbist_status(status);
+      if (status[0]) fail("MBIST done still set after a new start");
+      apb_read(ADDR_STATUS, data);
+      if (!data[2]) fail($sformatf("STATUS %08h without BIST_OWNS during BIST", data));
+      mbist_wait_done(20000, status);
+      progress($sformatf("MBIST done within %0d cycles, status %06h", cycle - start, status));
+      if (status[1]) fail($sformatf("MBIST fail flag set, status %06h", status));
+      if (status[23:2] != 0) fail($sformatf("MBIST memory fail flags %06h", status[23:2]));
+      mbist_control(1'b0, 2'(background));
+    end
+
+    // stop a run by lowering start
+    progress("MBIST stopped by lowering start");
+    mbist_control(1'b1, 2'd0);
+    limit = cycle + 5000;
+    data = '0;
+    while (!data[2] && cycle < limit) apb_read(ADDR_STATUS, data);
+    if (!data[2]) fail("BIST_OWNS never rose after MBIST start");
+    wait_cycles(500);
+    mbist_control(1'b0, 2'd0);
+    apb_read(ADDR_STATUS, data);
+    apb_read(ADDR_STATUS, data);
+    if (data[2]) fail($sformatf("STATUS %08h: BIST_OWNS still high after start fell", data));
+    mbist_status(status);
+    if (status[0]) fail($sformatf("MBIST_STATUS %06h shows done for a run that was stopped after 500 cycles", status));
+
+    wait_cycles(20);
+    apb_read(ADDR_STATUS, data);
+    if (data[2]) fail("BIST_OWNS high after BIST");
+    apb_write(memory_address(MEMORY_REFERENCE, 200), 32'h0F1E_2D3C);
+    apb_expect(memory_address(MEMORY_REFERENCE, 200), 32'h0F1E_2D3C, "reference after BIST");
+  endtask
+
+  // sweep and fold under heavy backpressure and random bursts
+  task automatic test_stress();
+    reset_all(300.0);
+    random_bursts = 1;
+    burst_spacing = 4000;
+    ready_percent = 25;
+    load_case("nosignal");
+    program_case(0, 0);
+    run_sweep(1);
+    check_corrections();
+    random_bursts = 0;
+    burst_to_edge = 0;
+
+    load_case("fold_limits");
+    program_case(1, 1);
+    expect_case_fold();
+    random_bursts = 1;
+    burst_spacing = 300;
+    ready_percent = 10;
+    run_fold(case_law_mask);
+    progress($sformatf("%0d edges of seq_burst in all", burst_edges_total));
+  endtask
