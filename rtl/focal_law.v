@@ -58,6 +58,7 @@ module focal_law (
   reg         limited_flag;
 
   reg [171:0] queue;
+  integer     slot;
   reg [2:0]   write_pointer;
   reg [2:0]   read_pointer;
 
@@ -69,6 +70,8 @@ module focal_law (
   wire pop = message_valid & message_ready;
 
   wire [3:0] laws_above = law_mask & ~((4'd2 << issue_law) - 4'd1);
+  wire [1:0] first_law = lowest_law(law_mask[2:0]);
+  wire [1:0] next_law = lowest_law(laws_above[2:0]);
 
   // Walk laws and elements
   always @(posedge clk or negedge rst_n) begin
@@ -86,7 +89,7 @@ module focal_law (
       if (fold_start) begin
         fold_busy <= 1'b1;
         issuing <= |law_mask;
-        issue_law <= lowest_law(law_mask[2:0]);
+        issue_law <= first_law;
       end else if (fold_busy & ~issuing & (occupancy == 3'd0) & link_idle) begin
         fold_busy <= 1'b0;
         fold_done <= 1'b1;
@@ -102,7 +105,7 @@ module focal_law (
       if (issue_close) begin
         issue_commit <= 1'b0;
         if (|laws_above) begin
-          issue_law <= lowest_law(laws_above[2:0]);
+          issue_law <= next_law;
         end else begin
           issuing <= 1'b0;
         end
@@ -219,18 +222,25 @@ module focal_law (
   // Queue the messages
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= 172'd0;
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
     end else begin
       if (p4_read | p4_commit) begin
-        queue[43*write_pointer[1:0] +: 43] <= entry;
         write_pointer <= write_pointer + 3'd1;
       end
 
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
+    end
+  end
+
+  // Store queue entries
+  always @(posedge clk) begin
+    if (p4_read | p4_commit) begin
+      for (slot = 0; slot < 4; slot = slot + 1)
+        if (write_pointer[1:0] == slot[1:0])
+          queue[43*slot +: 43] <= entry;
     end
   end
 

@@ -24,9 +24,9 @@ module reg_file (
   output reg [15:0]  sample_scale,
   output reg [15:0]  half_pitch,
   output reg [3:0]   law_mask,
-  output reg [159:0] rx_pos_x,
-  output reg [159:0] rx_pos_y,
-  output reg [159:0] rx_pos_z,
+  output     [159:0] rx_pos_x,
+  output     [159:0] rx_pos_y,
+  output     [159:0] rx_pos_z,
   input              cal_busy,
   input              fold_busy,
   input      [7:0]   cur_element,
@@ -303,9 +303,6 @@ module reg_file (
       law_mask          <= 4'hF;
       engine_irq_enable <= 5'd0;
       law_irq_enable    <= 4'd0;
-      rx_pos_x          <= 160'b0;
-      rx_pos_y          <= 160'b0;
-      rx_pos_z          <= 160'b0;
     end else if (register_write) begin
       case (word)
         IRQ_ENABLE: begin
@@ -341,16 +338,39 @@ module reg_file (
           law_mask <= hs_wdata[3:0];
         end
         default: begin
-          if (word[5:3] == 3'd2)
-            rx_pos_x[20*rx_channel +: 20] <= hs_wdata[19:0];
-          if (word[5:3] == 3'd3)
-            rx_pos_y[20*rx_channel +: 20] <= hs_wdata[19:0];
-          if (word[5:3] == 3'd4)
-            rx_pos_z[20*rx_channel +: 20] <= hs_wdata[19:0];
         end
       endcase
     end
   end
+
+  // Write the receiver positions
+  genvar position;
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : g_position
+      reg [19:0] x;
+      reg [19:0] y;
+      reg [19:0] z;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          x <= 20'd0;
+          y <= 20'd0;
+          z <= 20'd0;
+        end else if (register_write && (rx_channel == position)) begin
+          if (word[5:3] == 3'd2)
+            x <= hs_wdata[19:0];
+          if (word[5:3] == 3'd3)
+            y <= hs_wdata[19:0];
+          if (word[5:3] == 3'd4)
+            z <= hs_wdata[19:0];
+        end
+      end
+
+      assign rx_pos_x[20*position +: 20] = x;
+      assign rx_pos_y[20*position +: 20] = y;
+      assign rx_pos_z[20*position +: 20] = z;
+    end
+  endgenerate
 
   // Events are sticky, and a new event wins over a clear in the same cycle.
   assign event_write = register_write && word == EVENTS;
