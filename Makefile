@@ -32,12 +32,25 @@ SYNTH_KEY := $(call key,$(RTL) tools/synth.tcl $(CONSTRAINTS),synth)
 FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl $(CONSTRAINTS),$(SYNTH_KEY) $(CORE_WIDTH) $(CORE_HEIGHT))
 GRID_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/report_place.tcl,$(GRID_KEY) $(PLACE_DENSITY) $(REPAIR_DESIGN_ARGS))
+SCAN_KEY := $(call key,flow/setup.tcl flow/scan_stitch.tcl flow/write_chains.tcl,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/setup.tcl flow/cts.tcl flow/modes.tcl flow/report_clock.tcl $(CONSTRAINTS),$(SCAN_KEY) $(HOLD_MARGIN))
+ROUTE_KEY := $(call key,flow/setup.tcl flow/route.tcl flow/modes.tcl,$(CTS_KEY))
+ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/modes.tcl,$(ROUTE_KEY) $(HOLD_MARGIN))
+FINAL_KEY := $(call key,flow/setup.tcl flow/final.tcl flow/write_chains.tcl,$(ECO_KEY))
+GDS_KEY := $(call key,flow/merge_gds.py,$(FINAL_KEY))
 
-.PHONY: synth floorplan place picture check-floorplan test-floorplan early ci-flow clean-flow
+.PHONY: synth floorplan place scan cts route eco final gds picture check-floorplan check-layout \
+    test-floorplan test-scan early ci-flow clean-flow
 
 synth: $(BUILD)/synth/done.$(SYNTH_KEY)
 floorplan: $(BUILD)/grid/done.$(GRID_KEY)
 place: $(BUILD)/place/done.$(PLACE_KEY)
+scan: $(BUILD)/scan/done.$(SCAN_KEY)
+cts: $(BUILD)/cts/done.$(CTS_KEY)
+route: $(BUILD)/route/done.$(ROUTE_KEY)
+eco: $(BUILD)/eco/done.$(ECO_KEY)
+final: $(BUILD)/final/done.$(FINAL_KEY)
+gds: $(BUILD)/final/gds.$(GDS_KEY)
 
 # Synthesis
 $(BUILD)/synth/done.$(SYNTH_KEY):
@@ -63,6 +76,44 @@ $(BUILD)/place/done.$(PLACE_KEY): | $(BUILD)/grid/done.$(GRID_KEY)
 	FLOW_INPUT=$(BUILD)/grid/grid.odb FLOW_OUTPUT=$(@D) $(PNR) flow/place.tcl 2>&1 | tee $(@D)/place.log
 	touch $@
 
+# Scan chains stitched by location, and their description
+$(BUILD)/scan/done.$(SCAN_KEY): | $(BUILD)/place/done.$(PLACE_KEY)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_INPUT=$(BUILD)/place/placed.odb FLOW_OUTPUT=$(@D) $(PNR) flow/scan_stitch.tcl 2>&1 | tee $(@D)/scan.log
+	touch $@
+
+# Clock trees, timing and hold repair in every mode
+HOLD_MARGIN ?= 0.1
+export HOLD_MARGIN
+$(BUILD)/cts/done.$(CTS_KEY): | $(BUILD)/scan/done.$(SCAN_KEY)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_INPUT=$(BUILD)/scan/scan.odb FLOW_OUTPUT=$(@D) $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log
+	touch $@
+
+# Global route, antenna repair and detailed route
+$(BUILD)/route/done.$(ROUTE_KEY): | $(BUILD)/cts/done.$(CTS_KEY)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_INPUT=$(BUILD)/cts/cts.odb FLOW_OUTPUT=$(@D) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+	touch $@
+
+# Timing repair on the routed layout
+$(BUILD)/eco/done.$(ECO_KEY): | $(BUILD)/route/done.$(ROUTE_KEY)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_INPUT=$(BUILD)/route/routed.odb FLOW_OUTPUT=$(@D) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	touch $@
+
+# Fill and the final DEF
+$(BUILD)/final/done.$(FINAL_KEY): | $(BUILD)/eco/done.$(ECO_KEY)
+	rm -rf $(@D) && mkdir -p $(@D)
+	FLOW_INPUT=$(BUILD)/eco/eco.odb FLOW_OUTPUT=$(@D) $(PNR) flow/final.tcl 2>&1 | tee $(@D)/final.log
+	touch $@
+
+# GDS merged from the cells' and memory's GDS, and a picture
+$(BUILD)/final/gds.$(GDS_KEY): | $(BUILD)/final/done.$(FINAL_KEY)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png \
+	    2>&1 | tee $(BUILD)/final/gds.log
+	touch $@
+
 # Picture of the placed layout
 picture: place
 	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$(BUILD)/place/placed.png $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log
@@ -70,6 +121,14 @@ picture: place
 # Floorplan targets on the placed layout
 check-floorplan: place
 	python3 flow/check_floorplan.py $(BUILD)/place/placed.def
+
+# Floorplan, scan, routing and slack targets on the routed layout
+check-layout: route
+	python3 flow/check_floorplan.py $(BUILD)/route/routed.def --scan --routed
+
+# The scan checks fail on a chain without its lockup latch and on an ungated output
+test-scan: scan
+	python3 tests/floorplan/test_scan_faults.py $(BUILD)/scan/scan.def
 
 # The check fails on a flipped macro
 test-floorplan: place
@@ -79,7 +138,8 @@ test-floorplan: place
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def -j $(SIDE_THREADS)
 
-ci-flow: check-floorplan test-floorplan early
+ci-flow: check-floorplan test-floorplan early test-scan check-layout
 
 clean-flow:
 	rm -rf $(BUILD)
+include ci.mk

@@ -1,0 +1,43 @@
+# Continuous integration targets
+
+.PHONY: ci cases-check model-check bench-check
+
+# Generated cases equal the committed ones
+cases-check:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# Model against the planted errors
+model-check:
+	python3 model/check_model.py
+
+# Lock, design description, bench and mutants
+bench-check:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-bench -j $(SIDE_THREADS)
+
+ci: cases-check model-check bench-check four-state test-four-state ci-flow
+
+# Four-state reset check, on the RTL and on a copy with a reset removed
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FOUR_STATE_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+FOUR_STATE := build/four_state
+
+.PHONY: four-state test-four-state
+four-state:
+	mkdir -p $(FOUR_STATE)/good
+	printf '%s\n' $(abspath $(RTL)) $(FOUR_STATE_MODELS) $(abspath tests/four_state/tb_four_state.sv) > $(FOUR_STATE)/good/files.f
+	tools/simulate.sh $(FOUR_STATE)/good/files.f tb_four_state $(SIDE_THREADS) 2>&1 | tee $(FOUR_STATE)/good/run.log
+
+test-four-state:
+	rm -rf $(FOUR_STATE)/bad && mkdir -p $(FOUR_STATE)/bad
+	cp -r rtl $(FOUR_STATE)/bad/
+	cd $(FOUR_STATE)/bad && patch -s -p1 < $(abspath tests/four_state/element_no_reset.patch)
+	printf '%s\n' $(addprefix $(abspath $(FOUR_STATE)/bad)/,$(RTL)) $(FOUR_STATE_MODELS) $(abspath tests/four_state/tb_four_state.sv) > $(FOUR_STATE)/bad/files.f
+	if tools/simulate.sh $(FOUR_STATE)/bad/files.f tb_four_state $(SIDE_THREADS) > $(FOUR_STATE)/bad/run.log 2>&1; then \
+	    echo "four-state: the check passed a design with a reset removed"; exit 1; \
+	else \
+	    grep "FAIL" $(FOUR_STATE)/bad/run.log | head -2; echo "four-state: the check fails on a reset removed, as it must"; \
+	fi
