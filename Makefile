@@ -22,7 +22,13 @@ CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) * 2 / 3 }')
 # Placement
 PLACE_DENSITY ?= 0.60
 
-export THREADS CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
+# Hold margin of the repairs after the clock tree and in the ECO
+HOLD_MARGIN ?= 0.1
+
+# 1 routes in detail even where global routing overflows, as a trial
+ROUTE_OVERFLOW_TRIAL ?= 0
+
+export THREADS CORE_WIDTH CORE_HEIGHT PLACE_DENSITY HOLD_MARGIN ROUTE_OVERFLOW_TRIAL
 
 # A stage is redone when the content of its inputs changes: its key hashes
 # its files, its settings and the key of the stage before it.
@@ -33,10 +39,10 @@ FLOORPLAN_KEY := $(call key,flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl
 GRID_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/report_place.tcl,$(GRID_KEY) $(PLACE_DENSITY) $(REPAIR_DESIGN_ARGS))
 SCAN_KEY := $(call key,flow/setup.tcl flow/scan_stitch.tcl flow/write_chains.tcl,$(PLACE_KEY))
-CTS_KEY := $(call key,flow/setup.tcl flow/cts.tcl flow/modes.tcl flow/report_clock.tcl $(CONSTRAINTS),$(SCAN_KEY) $(HOLD_MARGIN))
-ROUTE_KEY := $(call key,flow/setup.tcl flow/route.tcl flow/modes.tcl,$(CTS_KEY))
-ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/modes.tcl,$(ROUTE_KEY) $(HOLD_MARGIN))
-FINAL_KEY := $(call key,flow/setup.tcl flow/final.tcl flow/write_chains.tcl,$(ECO_KEY))
+CTS_KEY := $(call key,flow/setup.tcl flow/cts.tcl flow/modes.tcl flow/report_clock.tcl flow/report_slack.tcl $(CONSTRAINTS),$(SCAN_KEY) $(HOLD_MARGIN))
+ROUTE_KEY := $(call key,flow/setup.tcl flow/route.tcl flow/modes.tcl flow/router_check.tcl flow/report_slack.tcl,$(CTS_KEY) $(ROUTE_OVERFLOW_TRIAL))
+ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/modes.tcl flow/router_check.tcl flow/report_slack.tcl,$(ROUTE_KEY) $(HOLD_MARGIN))
+FINAL_KEY := $(call key,flow/setup.tcl flow/final.tcl flow/write_chains.tcl flow/router_check.tcl,$(ECO_KEY))
 GDS_KEY := $(call key,flow/merge_gds.py,$(FINAL_KEY))
 
 .PHONY: synth floorplan place scan cts route eco final gds picture check-floorplan check-layout \
@@ -83,8 +89,6 @@ $(BUILD)/scan/done.$(SCAN_KEY): | $(BUILD)/place/done.$(PLACE_KEY)
 	touch $@
 
 # Clock trees, timing and hold repair in every mode
-HOLD_MARGIN ?= 0.1
-export HOLD_MARGIN
 $(BUILD)/cts/done.$(CTS_KEY): | $(BUILD)/scan/done.$(SCAN_KEY)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_INPUT=$(BUILD)/scan/scan.odb FLOW_OUTPUT=$(@D) $(PNR) flow/cts.tcl 2>&1 | tee $(@D)/cts.log

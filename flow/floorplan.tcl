@@ -52,7 +52,7 @@ set macro_height [microns [[[dict get $memories 0] getMaster] getHeight]]
 
 # Band heights, south to north; the lane band takes the rest
 set channel_a 90.72
-set channel_b 147.42
+set channel_b 223.02
 set control_band 196.56
 set lane_band [expr {$core_height - $channel_a - 4 * $macro_height - $channel_b - $control_band}]
 set row_s1 [expr {$margin_y + $channel_a}]
@@ -111,8 +111,10 @@ place_row $row_n R0 {{18 19 20} {21 17}}
 set halo 4.80
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Block the halo and every channel too narrow for logic
-set narrow 120.0
+# Block the halo and every channel between macros up to 140 um wide. The
+# gaps of row S3 (135 um) then carry only wires from channel B north to the
+# lanes: with cells in them, global routing overflowed there.
+set narrow 140.0
 set boxes {}
 foreach inst [dict values $memories] {
     set box [$inst getBBox]
@@ -133,13 +135,27 @@ foreach box $boxes {
     }
 }
 
+# Keep cells out of channels A and B right below and above the centre gap.
+# The wires that pass north through the gap spread out there to the capture
+# and memory logic, and with cells in the way global routing overflowed.
+set landing_width 400.0
+set landing_height 110.0
+set centre_x [expr {$margin_x + $core_width / 2}]
+set landing_bottom [expr {$row_s2 + $macro_height}]
+odb::dbBlockage_create $block [units [expr {$centre_x - $landing_width / 2}]] [units $landing_bottom] \
+    [units [expr {$centre_x + $landing_width / 2}]] [units [expr {$landing_bottom + $landing_height}]]
+odb::dbBlockage_create $block [units [expr {$centre_x - $landing_width / 2}]] [units $margin_y] \
+    [units [expr {$centre_x + $landing_width / 2}]] [units $row_s1]
+puts [format "floorplan: channels A and B kept clear for %.0f um about the centre gap" $landing_width]
+
 # Firing-code bus: bit for bit straight across at the control band's height,
-# alternating Metal3 and Metal5 on every track
+# alternating Metal3 and Metal5. Each bit takes every second track of its
+# layer, because with every track taken global routing overflowed along the pins.
 set bus_in [concat fb_in_valid [lmap bit [lsort -integer [lmap term [$block getBTerms] {
     if {![regexp {^fb_in_code\[(\d+)\]$} [$term getName] -> bit]} continue
     set bit
 }]] { string cat fb_in_code\[$bit\] }]]
-set track 0.42
+set track 0.84
 set bus_height [expr {ceil([llength $bus_in] / 2.0) * $track}]
 set bus_bottom [expr {round(($control_bottom + ($control_band - $bus_height) / 2) / $track) * $track}]
 set index 0

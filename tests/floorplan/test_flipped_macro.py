@@ -17,7 +17,7 @@ def main(good):
     # Check the layout as built
     print(f"test: checking {good}")
     code, output = check(good)
-    if not re.search(r"^PASS macro orientation", output, re.M):
+    if not re.search(r"^PASS macro_orientation", output, re.M):
         sys.exit(f"test: the built layout already fails the orientation check\n{output}")
 
     # Flip the first capture bank of row S1, whose pins must face south
@@ -34,7 +34,7 @@ def main(good):
         bad.write_text(flipped)
         code, output = check(bad)
     print(output, end="")
-    if code == 0 or not re.search(r"^FAIL macro orientation: .*u_bank.*0.* FS faces north", output, re.M):
+    if code == 0 or not re.search(r"^FAIL macro_orientation: .*u_bank.*0.* FS faces north", output, re.M):
         sys.exit("test: FAIL, the check passed a flipped macro")
     print("test: PASS, the check fails on the flipped macro")
 

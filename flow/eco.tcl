@@ -1,0 +1,53 @@
+# Timing ECO on the routed layout
+
+source flow/setup.tcl
+source flow/router_check.tcl
+set out $::env(FLOW_OUTPUT)
+set ::clock_tree_built 1
+source flow/modes.tcl
+
+# Cells before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup, hold and limits on extracted wires, routing each round
+# incrementally. A round that makes timing worse is taken back.
+set rules $platform/rcx_patterns.rules
+repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin $::env(HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -output_drc $out/drc.rpt]
+
+# Count what changed
+set added 0
+set resized 0
+set kept 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } else {
+        incr kept
+    }
+}
+set removed [expr {[dict size $before] - $resized - $kept}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+set channel [open $out/changes.rpt w]
+puts $channel "added $added\nresized $resized\nremoved $removed"
+close $channel
+
+# Router violations left
+set violations [router_violations]
+puts "eco: $violations router violations"
+
+# Save the stage
+write_db $out/eco.odb
+write_def $out/eco.def
+puts "eco: wrote $out/eco.odb"
+
+# Timing on the repaired layout
+extract_parasitics -for_timing -ext_model_file $rules
+source flow/report_slack.tcl

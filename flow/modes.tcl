@@ -1,0 +1,17 @@
+# Timing modes and corners
+
+# Constraints of each mode
+foreach mode {func shift bist} {
+    read_sdc -mode $mode constraints/$mode.sdc
+}
+
+# One scene for each mode at each corner
+set libraries [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib]]
+foreach mode {func shift bist} {
+    foreach corner {slow fast} {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
+    }
+}
+set_mode func

@@ -1,0 +1,16 @@
+run,date,commit or state,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+scan-12-lanes,2026-12-22,648a875 with LANES 12,scan,,,,,,,"groups 2507/2309/2057/3525 flip-flops, spread 71.4%; group map changed"
+scan-11-lanes,2026-12-22,3839b94,scan,,,,,,1574000,"groups 2507/2489/2478/2496, spread 1.2%; chains 619 to 627; one lockup latch"
+grt-scan-first-floorplan,2026-12-22,3839b94,scan (trial global route),,,,2652,,1574000,"hot spot in channel B east of the centre gap (reg_file, mbist, feed, memory nets) and the bus pins at the west edge"
+cts-first,2026-12-22,3839b94,cts,0.133,0.000,0.233,,,1615382,"memory clocks 0.52 to 0.86 ns early at slow (window 0.8 to 1.0); hold cells 0.31% of cell area"
+grt-scan-wider-channel-b,2026-12-22,3839b94 with channel B 223 um and bus at 0.84 um per layer,scan (trial global route),,,,723,,1574000,"bus band clear; left: vertical through the S1/S2 centre gap and over rows S1/S2"
+cts-below-gate,2026-12-22,f75a071 with channel B 223 um and the bus at 0.84 um,cts,0.742,0.000,0.108,,,1620060,"register insertion 1.84 ns at slow; memory clocks 0.33 to 0.77 ns early at slow (window 0.8 to 1.0); hold cells 0.41%"
+route-s3-gaps-open,2026-12-22,f75a071 with later RTL edits in the work tree,route (global),0.875,0.000,0.275,1857,,1618340,"hot spots: vertical through the row S3 gaps (cells placed in them) and channel B east of the centre gap; detailed route not started"
+cts-gate-copies,2026-12-22,f75a071 with the row S3 gaps blocked,cts,,,,,,,"memory clocks from gate copies on the trunk: -0.14 to +0.52 ns early at slow, late at fast; taken out"
+route-s3-gaps-blocked,2026-12-22,f75a071 with the row S3 gaps blocked,route (global),1.570,0.000,0.292,1159,,,"row S3 clear; left: channel B at x 1400 to 1600 um above the centre gap (feed, registers, memory access, BIST); detailed route not started"
+place-channel-b-partial,2026-12-22,f75a071 with a 45% density cap on channel B,place,,,,,,,"the placer kept channel B empty under the partial blockage; 16% of the die over routing capacity; dropped"
+route-landing-b,2026-12-22,f75a071 with row S3 gaps blocked and channel B clear 400 by 110 um above the centre gap,route (global),1.867,0.000,0.258,797,,,"channel B clear; left: channel A below the centre gap (receive data, capture, memory access); detailed route not started"
+route-landing-a-b,2026-12-22,f75a071 with channels A and B clear 400 um wide about the centre gap,route (global),0.095,0.000,0.252,276,,,"left: channel B just east of the clear area (x 1500 to 1700 um); detailed route not started"
+route-landing-600,2026-12-22,f75a071 with the clear areas 600 um wide and 150 um tall in channel B,route (global),,,,411,,,"worse than 400 by 110 um; taken back"
+route-trial,2026-12-22,f75a071 with the floorplan fixes; ROUTE_OVERFLOW_TRIAL=1,final,0.172,0.000,0.225,276,32,1626000,"trial detailed route on an overflowing global route; 32 markers on TopVia1 and Metal5 at macro edges; ECO at 0.1 ns hold margin added 635 cells, resized 145 (at 0.05 ns: 167 and 77, setup 0.388)"
+cts-route-trial,2026-12-22,f75a071 with the floorplan fixes,cts,0.477,0.000,0.231,,,1619670,"memory clocks 0.39 to 0.73 ns early at slow and 0.07 to 0.27 at fast (R13 window not met); hold cells 363 (0.36%)"
