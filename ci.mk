@@ -1,5 +1,8 @@
 # Continuous integration targets
 
+include equiv.mk
+include scan.mk
+
 .PHONY: ci cases-check model-check bench-check
 
 # Generated cases equal the committed ones
@@ -15,7 +18,12 @@ model-check:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-bench -j $(SIDE_THREADS)
 
-ci: cases-check model-check bench-check four-state test-four-state ci-flow
+# The layout runs through detailed routing even while global routing still
+# overflows, so that every later check runs and the overflow stays listed
+ci-layout:
+	$(MAKE) ci-flow equiv test-equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1
+
+ci: cases-check model-check bench-check four-state test-four-state ci-layout
 
 # Four-state reset check, on the RTL and on a copy with a reset removed
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
