@@ -167,7 +167,9 @@ def echo_values(case, element, offset, phase, lag):
             tau += case["masked_delay"]
             scale *= 1.5
             rotation += math.pi / 2
-        carrier = cmath.exp(1j * (rotation - 2 * math.pi * tau / case["carrier_period"]))
+        period = case["carrier_period"] if case["echo_carrier_period"] is None else case["echo_carrier_period"]
+        turns = tau / period if period else 0.0
+        carrier = cmath.exp(1j * (rotation - 2 * math.pi * turns))
         channels.append([scale * carrier * pulse(t - tau) for t in times])
     return channels
 
@@ -301,6 +303,7 @@ def base_case(name, first, last, avg_log2, window_delay):
         "carrier_period": CARRIER_PERIOD, "echo_scale": 900.0, "noise": 2.0,
         "masked_delay": 0.0, "rails": False, "silent": False, "target_lag": 24.0,
         "ring": (4000, 400), "ring_shift": (1500, -1000), "timing": None, "errors": {},
+        "echo_carrier_period": None,
     }
 
 
@@ -355,6 +358,22 @@ def define_cases():
     nosignal["silent"] = True
     nosignal["errors"] = {77: (0, 128, 0)}
     cases.append(nosignal)
+
+    # A delay error of 100 ns, a tenth of the carrier period, with no phase or gain error
+    pure_delay = base_case("pure_delay", 34, 35, 0, 8)
+    pure_delay["fold"] = 1
+    pure_delay["law_mask"] = 0x1
+    pure_delay["errors"] = {34: (512, 128, 0), 35: (-512, 128, 0)}
+    cases.append(pure_delay)
+
+    # CARRIER_PERIOD of 0 with a baseband echo, so phase stays out of the fit and the fold
+    no_carrier = base_case("no_carrier", 90, 90, 0, 8)
+    no_carrier["carrier_period"] = 0
+    no_carrier["echo_carrier_period"] = 0
+    no_carrier["fold"] = 1
+    no_carrier["law_mask"] = 0x4
+    no_carrier["errors"] = {90: (-260, 120, 45)}
+    cases.append(no_carrier)
 
     return cases
 

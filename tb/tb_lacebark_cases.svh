@@ -115,9 +115,10 @@
 
     program_registers();
 
-    progress($sformatf("writing reference template %0d", reference_select));
-    for (int n = 0; n < 128; n++)
-      apb_write(memory_address(MEMORY_REFERENCE, {reference_select, 7'(n)}), reference_word[{reference_select, 7'(n)}]);
+    // Write both templates so that a sweep reading the other one gets a different result.
+    progress($sformatf("writing both reference templates, template %0d selected", reference_select));
+    for (int n = 0; n < 256; n++)
+      apb_write(memory_address(MEMORY_REFERENCE, n), reference_word[n]);
 
     if (load_corrections) begin
       progress("writing correction table");
@@ -136,8 +137,8 @@
 
     // read back a few words
     for (int i = 0; i < 4; i++) begin
-      index = random_range(0, 127);
-      apb_expect(memory_address(MEMORY_REFERENCE, {reference_select, 7'(index)}), reference_word[{reference_select, 7'(index)}], "reference read-back");
+      index = random_range(0, 255);
+      apb_expect(memory_address(MEMORY_REFERENCE, index), reference_word[index], "reference read-back");
     end
     if (load_laws)
       for (int law = 0; law < 4; law++)
@@ -174,6 +175,8 @@
     longint      limit;
     int          done_count = 0;
     int          previous_done = 0;
+    int          current = 0;
+    int          previous_current = 0;
     int          polls = 0;
 
     arm_sweep_stimulus();
@@ -198,6 +201,14 @@
         fail($sformatf("ELEMENTS_DONE went from %0d to %0d", previous_done, done_count));
       if (status[0] && (int'(status[15:8]) < first_element || int'(status[15:8]) > last_element))
         fail($sformatf("CUR_ELEMENT %0d outside the sweep", status[15:8]));
+
+      // Capture runs at most one element ahead of the correction writes, and never behind them.
+      current = int'(status[15:8]);
+      if (status[0] && polls > 1 && current < previous_current)
+        fail($sformatf("CUR_ELEMENT went back from %0d to %0d", previous_current, current));
+      if (status[0] && (current - first_element < done_count || current - first_element > done_count + 1))
+        fail($sformatf("CUR_ELEMENT %0d with ELEMENTS_DONE %0d in a sweep from element %0d", current, done_count, first_element));
+      if (status[0]) previous_current = current;
       for (int k = previous_done; k < done_count && k < 256; k++) begin
         element_done_low[k] = previous_poll_start;
         element_done_high[k] = cycle;
@@ -215,6 +226,7 @@
     sweep_on = 0;
 
     if (done_count != element_count) fail($sformatf("sweep ended with ELEMENTS_DONE %0d of %0d", done_count, element_count));
+    if (int'(status[15:8]) != last_element) fail($sformatf("CUR_ELEMENT %0d after the sweep, expected %0d", status[15:8], last_element));
     if (fire_index != fire_total || firing_state != FIRING_IDLE)
       fail($sformatf("sweep ended after %0d of %0d firings", fire_index, fire_total));
 
@@ -304,6 +316,11 @@
       if (error) fail("STATUS read during the fold got pslverr");
       if (polls == 1 && law_mask != 0 && !status[1]) fail("FOLD_BUSY low right after FOLD_START");
       if (status[0]) fail("CAL_BUSY high during a fold");
+      if (!status[1] && !fold_messages_done)
+        fail($sformatf("FOLD_BUSY low after %0d messages, before the last COMMIT was transferred", fold_messages));
+      apb_read_status(ADDR_EVENTS, events, error);
+      if (events[EVENT_FOLD_DONE] && !fold_messages_done)
+        fail($sformatf("FOLD_DONE set after %0d messages, before the last COMMIT was transferred", fold_messages));
       if (!status[1]) break;
       if (cycle - start > 400000) begin
         fail("fold not finished after 400000 cycles");

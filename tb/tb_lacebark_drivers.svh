@@ -17,6 +17,7 @@
   logic [31:0] irq_enable_shadow = '0;
   longint      irq_quiet_from = 0;
   longint      irq_first_high_cycle = -1;
+  bit          fold_irq_watch = 0;
 
   // pulse resets
   task automatic pulse_resets(input int mask, input real length_ns);
@@ -186,6 +187,8 @@
       if (irq_checks_on && irq === 1'b1 && irq_enable_shadow == 0 && pcycle >= irq_quiet_from)
         fail("irq high with no event enabled");
       if (irq === 1'b1 && irq_first_high_cycle < 0) irq_first_high_cycle = cycle;
+      if (fold_irq_watch && irq === 1'b1 && fold_on && !fold_messages_done && pcycle >= irq_quiet_from)
+        fail($sformatf("irq high for FOLD_DONE after %0d fold messages, before the last COMMIT", fold_messages));
     end
   end
 
@@ -197,6 +200,114 @@
     tdi = tdi_value;
     #(TCK_SAMPLE_NS - TCK_DRIVE_NS);
     tdo_value = tdo;
+  endtask
+
+  // TAP states of IEEE 1149.1, as the bench follows them
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms_value);
+    case (state)
+      TAP_RESET:      return tms_value ? TAP_RESET : TAP_IDLE;
+      TAP_IDLE:       return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_DR:  return tms_value ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+      TAP_CAPTURE_DR: return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_SHIFT_DR:   return tms_value ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+      TAP_EXIT1_DR:   return tms_value ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+      TAP_PAUSE_DR:   return tms_value ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+      TAP_EXIT2_DR:   return tms_value ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+      TAP_UPDATE_DR:  return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+      TAP_SELECT_IR:  return tms_value ? TAP_RESET : TAP_CAPTURE_IR;
+      TAP_CAPTURE_IR: return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_SHIFT_IR:   return tms_value ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+      TAP_EXIT1_IR:   return tms_value ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+      TAP_PAUSE_IR:   return tms_value ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+      TAP_EXIT2_IR:   return tms_value ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+      default:        return tms_value ? TAP_SELECT_DR : TAP_IDLE;
+    endcase
+  endfunction
+
+  // bench copy of the TAP registers
+  tap_state_t  tap_model_state = TAP_RESET;
+  logic        tap_model_tms = 1'b1;
+  logic        tap_model_tdi = 1'b0;
+  logic [3:0]  tap_model_ir = 4'b0101;
+  logic [3:0]  tap_model_instruction = IR_IDCODE;
+  logic [31:0] tap_model_dr = '0;
+  bit          tap_model_dr_known = 0;
+  int          tap_model_checks = 0;
+  logic [23:0] tap_model_bist_status = '0;
+
+  function automatic int tap_dr_length(input logic [3:0] instruction);
+    case (instruction)
+      IR_IDCODE:       return 32;
+      IR_SCAN_CFG:     return 6;
+      IR_MBIST_CTRL:   return 3;
+      IR_MBIST_STATUS: return 24;
+      default:         return 1;
+    endcase
+  endfunction
+
+  // start the model in Test-Logic-Reset, with TMS low driven for the next edge
+  task automatic tap_model_start();
+    tap_reset_by_tms();
+    tap_model_state = TAP_RESET;
+    tap_model_tms = 1'b0;
+    tap_model_tdi = 1'b0;
+    tap_model_instruction = IR_IDCODE;
+    tap_model_dr_known = 0;
+  endtask
+
+  // step the TAP and the model together, and compare tdo in the shift states
+  task automatic tap_model_step(input logic tms_value, input logic ir_tdi);
+    logic tdo_value;
+    logic tdi_value;
+    int   length;
+
+    // act on the rising edge in the state that it leaves
+    length = tap_dr_length(tap_model_instruction);
+    case (tap_model_state)
+      TAP_CAPTURE_IR: tap_model_ir = 4'b0101;
+      TAP_SHIFT_IR:   tap_model_ir = {tap_model_tdi, tap_model_ir[3:1]};
+      TAP_CAPTURE_DR: begin
+        case (tap_model_instruction)
+          IR_IDCODE:       tap_model_dr = IDCODE_VALUE;
+          IR_MBIST_STATUS: tap_model_dr = {8'd0, tap_model_bist_status};
+          IR_SCAN_CFG,
+          IR_MBIST_CTRL:   fail("TAP walk reached a configuration instruction");
+          default:         tap_model_dr = '0;
+        endcase
+        tap_model_dr_known = 1;
+      end
+      TAP_SHIFT_DR: begin
+        tap_model_dr = tap_model_dr >> 1;
+        tap_model_dr[length - 1] = tap_model_tdi;
+      end
+      default: ;
+    endcase
+    tap_model_state = tap_next(tap_model_state, tap_model_tms);
+
+    // act on the falling edge in the new state
+    if (tap_model_state == TAP_UPDATE_IR) tap_model_instruction = tap_model_ir;
+    if (tap_model_state == TAP_RESET) tap_model_instruction = IR_IDCODE;
+
+    tdi_value = (tap_model_state == TAP_SHIFT_IR) ? ir_tdi : random32() % 2;
+    tap_step(tms_value, tdi_value, tdo_value);
+    if (tdo_value !== 1'b0 && tdo_value !== 1'b1) fail($sformatf("tdo unknown in TAP state %s", tap_model_state.name()));
+    if (tap_model_state == TAP_SHIFT_IR) begin
+      tap_model_checks++;
+      if (tdo_value !== tap_model_ir[0])
+        fail($sformatf("tdo %b in Shift-IR, expected %b (instruction register %04b)", tdo_value, tap_model_ir[0], tap_model_ir));
+    end
+    if (tap_model_state == TAP_SHIFT_DR && tap_model_dr_known) begin
+      tap_model_checks++;
+      if (tdo_value !== tap_model_dr[0])
+        fail($sformatf("tdo %b in Shift-DR, expected %b (instruction %04b)", tdo_value, tap_model_dr[0], tap_model_instruction));
+    end
+    tap_model_tms = tms_value;
+    tap_model_tdi = tdi_value;
   endtask
 
   task automatic tap_reset_by_tms();

@@ -15,6 +15,18 @@
   logic [255:0] fb_history_code [0:3];
   bit           fb_random = 0;
 
+  // group clocks by edge, from the scan configuration the bench loaded
+  bit           scan_mode_model = 0;
+  bit           stagger_model = 1;
+  logic [3:0]   group_enable_model = 4'hF;
+  bit           scan_shift = 0;
+  int           scan_phase = 0;
+  bit           group_clocked [0:3];
+  bit           functional_edge [0:3];
+  int           group_edges [0:3];
+  logic         fb_out_valid_previous = 1'b0;
+  logic [255:0] fb_out_code_previous = '0;
+
   // seq_burst plan and history, by edge
   longint burst_from_edge = 0;
   longint burst_to_edge = 0;
@@ -27,6 +39,8 @@
   int ready_percent = 70;
   bit ready_forced = 0;
   bit ready_forced_value = 0;
+  int commit_hold_cycles = 0;
+  int commit_held = 0;
 
   // sequencer link checks
   bit          seq_checks_on = 0;
@@ -88,6 +102,7 @@
   int          fold_messages = 0;
   logic [3:0]  fold_law_mask = 4'hF;
   logic [31:0] fold_expect [0:1023];
+  logic [31:0] fold_seen [0:1023];
   logic [3:0]  commit_expect = 4'h0;
 
   function automatic int gap_length(input int index);
@@ -102,6 +117,18 @@
     int first = index;
     while (first > 0 && timing_element(first - 1) == timing_element(index)) first--;
     return first;
+  endfunction
+
+  // find the group clocks that fire at this edge and step the phase counter
+  function automatic void step_group_clocks();
+    bit shifting;
+    shifting = scan_mode_model && scan_en === 1'b1;
+    for (int g = 0; g < 4; g++) begin
+      group_clocked[g] = !shifting || (group_enable_model[g] && (!stagger_model || scan_phase == g));
+      if (group_clocked[g]) group_edges[g]++;
+    end
+    functional_edge[cycle % 4] = !shifting;
+    scan_phase = (scan_en === 1'b1) ? (scan_phase + 1) % 4 : 0;
   endfunction
 
   function automatic void drive_idle_inputs();
@@ -128,6 +155,11 @@
       fb_history_code[i] = '0;
     end
     for (int i = 0; i < 8; i++) burst_history[i] = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      group_clocked[g] = 1;
+      functional_edge[g] = 1;
+      group_edges[g] = 0;
+    end
   endfunction
 
   // start a firing for an accepted FIRE
@@ -277,6 +309,11 @@
     code_valid = 1'b0;
     code = fb_random ? random_code() : '0;
     if (fb_random) code_valid = random32() % 4 != 0;
+    if (burst_noise && sweep_on && firing_state != FIRING_WAIT && fire_index < fire_total && random_range(0, 11) == 0) begin
+      code_valid = 1'b1;
+      code = '0;
+      code[(random32() % 2 == 0) ? firing_element : timing_element(fire_index)] = 1'b1;
+    end
     if (firing_state == FIRING_WAIT) begin
       distance = int'(x - last_valid_edge) + firing_offset;
       if (firing_wait > 0) begin
@@ -294,11 +331,18 @@
       end
     end
 
-    // drive seq_ready
+    // drive seq_ready, holding an offered COMMIT back for a while if asked
     if (ready_forced)
       seq_ready = ready_forced_value;
-    else
+    else if (seq_valid === 1'b1 && seq_data[63:60] == MESSAGE_COMMIT && commit_held < commit_hold_cycles) begin
+      seq_ready = 1'b0;
+      commit_held++;
+    end else
       seq_ready = (random_range(0, 99) < ready_percent);
+
+    // drive the scan inputs
+    scan_en = scan_shift;
+    scan_in = scan_shift ? 16'(random32()) : 16'h0000;
 
     rx_valid = rx_on;
     rx_data = rx_word;
@@ -334,6 +378,7 @@
         else if (law != fold_law || element != fold_element)
           fail($sformatf("TABLE_WRITE law %0d element %0d, expected law %0d element %0d", law, element, fold_law, fold_element));
         else begin
+          fold_seen[256 * law + element] = message[31:0];
           if (message[31:0] !== fold_expect[256 * law + element])
             fail($sformatf("TABLE_WRITE law %0d element %0d: %08h, expected %08h", law, element, message[31:0], fold_expect[256 * law + element]));
           fold_element++;
@@ -348,6 +393,7 @@
         else if (law != fold_law || fold_element != 256)
           fail($sformatf("COMMIT for law %0d after %0d writes, expected law %0d after 256", law, fold_element, fold_law));
         else begin
+          commit_held = 0;
           if (message[0] !== commit_expect[law])
             fail($sformatf("COMMIT law %0d overflow %0d, expected %0d", law, message[0], commit_expect[law]));
           fold_messages++;
@@ -368,15 +414,23 @@
     bit          new_offer;
     bit          reset_recent;
 
-    // check the bus latency of exactly two edges
-    if (cycle >= 3) begin
+    // check the bus latency of exactly two edges wherever both edges clocked every group
+    if (cycle >= 3 && functional_edge[cycle % 4] && functional_edge[(cycle - 1) % 4]) begin
       if (fb_out_valid !== fb_history_valid[(cycle - 1) % 4] || fb_out_code !== fb_history_code[(cycle - 1) % 4])
         fail($sformatf("fb_out after edge %0d is %0b/%064h, fb_in at edge %0d was %0b/%064h", cycle, fb_out_valid, fb_out_code,
                        cycle - 1, fb_history_valid[(cycle - 1) % 4], fb_history_code[(cycle - 1) % 4]));
     end
 
+    // Check in shift only that stage 2 moves on its own group edges, because the netlist shifts chain data through it.
+    if (!functional_edge[cycle % 4] && !group_clocked[2] &&
+        (fb_out_valid !== fb_out_valid_previous || fb_out_code !== fb_out_code_previous))
+      fail($sformatf("fb_out changed at shift edge %0d, which clocks no stage 2 (phase %0d, groups %04b, stagger %0d)",
+                     cycle, (scan_phase + 3) % 4, group_enable_model, stagger_model));
+    fb_out_valid_previous = fb_out_valid;
+    fb_out_code_previous = fb_out_code;
+
     // check scan_out low outside scan mode
-    if (tap_reset_applied && scan_out !== 16'h0000)
+    if (tap_reset_applied && !scan_mode_model && scan_out !== 16'h0000)
       fail($sformatf("scan_out %04h outside scan mode", scan_out));
 
     // check the sequencer link rules
@@ -406,6 +460,7 @@
   // record the state after each edge
   function automatic void clk_edge_update();
     last_edge_time = $realtime;
+    step_group_clocks();
     if (rst_n !== 1'b1) begin
       rst_low_last_edge = cycle;
       rst_low_edges++;

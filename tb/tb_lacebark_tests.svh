@@ -2,12 +2,14 @@
 
   // The reference model accepts a fitted delay within this many delay units of the planted one.
   localparam int DELAY_TOLERANCE_DU = 20;
+  localparam int PHASE_TOLERANCE_LSB = 2;
 
   bit     background_done = 0;
 
   function automatic real test_watchdog_ns(input string name);
     case (name)
       "workload":    return 1_500_000.0;
+      "phases":      return 1_500_000.0;
       "long_delay":  return 2_500_000.0;
       "apb_owners":  return 1_500_000.0;
       "resets":      return 1_500_000.0;
@@ -125,14 +127,42 @@
     $display("FIGURE ir_window_end_ns %0d", longint'(span_end_ns));
   endtask
 
+  // check irq for one event that is set, alone, against the other enables, and after clearing it
+  task automatic check_event_irq(input int bit_index, input string what);
+    logic [31:0] events;
+    apb_read(ADDR_EVENTS, events);
+    if (!events[bit_index]) begin
+      fail($sformatf("EVENTS %08h without %s", events, what));
+      return;
+    end
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << bit_index);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b1) fail($sformatf("irq low with %s set and enabled", what));
+    apb_write(ADDR_IRQ_ENABLE, EVENT_MASK & ~events);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0) fail($sformatf("irq high with EVENTS %08h and only clear events enabled", events));
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << bit_index);
+    apb_write(ADDR_EVENTS, 32'h1 << bit_index);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b0) fail($sformatf("irq high after %s was cleared", what));
+    apb_expect(ADDR_EVENTS, events & ~(32'h1 << bit_index), $sformatf("EVENTS after clearing %s", what));
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    progress($sformatf("irq follows %s", what));
+  endtask
+
   // sweep one case, check corrections and fold
   task automatic test_sweep_case(input string name);
     reset_all(300.0);
+    sweep_and_fold_case(name);
+  endtask
+
+  task automatic sweep_and_fold_case(input string name);
     load_case(name);
     if (name == "long_delay") firing_wait_maximum = 8;
     program_case(case_has_fold, case_has_fold);
     run_sweep(1);
     check_corrections();
+    if (restarts_expected > 0) check_event_irq(EVENT_FIRING_RESTART, "FIRING_RESTART");
     if (name == "fullscale") check_capture_banks(8);
     if (case_has_fold) begin
       expect_case_fold();
@@ -161,6 +191,47 @@
     end
     if (largest - smallest > DELAY_TOLERANCE_DU)
       fail($sformatf("fitted delays spread over %0d du, beyond %0d du", largest - smallest, DELAY_TOLERANCE_DU));
+
+    // A pure delay error must be corrected once, as delay, and not again as carrier phase.
+    sweep_and_fold_case("pure_delay");
+    check_single_correction(0);
+
+    // With CARRIER_PERIOD at 0 the fold must leave phase out of the delay.
+    sweep_and_fold_case("no_carrier");
+    check_single_correction(2);
+  endtask
+
+  // compare each swept element's correction and folded delay with the planted errors
+  task automatic check_single_correction(input int law);
+    logic [31:0] data;
+    int          delay;
+    int          phase;
+    int          truth_delay;
+    int          truth_phase;
+    int          moved;
+    int          expected_move;
+    int          phase_delay;
+    for (int element = first_element; element <= last_element; element++) begin
+      apb_read(memory_address(MEMORY_CORRECTION, element), data);
+      delay = int'($signed(data[31:16]));
+      phase = int'($signed(data[7:0]));
+      truth_delay = int'($signed(truth_word[element][31:16]));
+      truth_phase = int'($signed(truth_word[element][7:0]));
+      moved = int'(fold_seen[256 * law + element][31:12]) - int'(law_word[256 * law + element][31:12]);
+      phase_delay = int'((longint'(phase) * longint'(carrier_period)) >>> 8);
+      expected_move = delay - phase_delay;
+      progress($sformatf("element %0d: delay %0d du (planted %0d), phase %0d (planted %0d), fold moved law %0d by %0d du",
+                         element, delay, truth_delay, phase, truth_phase, law, moved));
+      if (delay - truth_delay > DELAY_TOLERANCE_DU || truth_delay - delay > DELAY_TOLERANCE_DU)
+        fail($sformatf("element %0d delay %0d du, planted %0d du", element, delay, truth_delay));
+      if (phase - truth_phase > PHASE_TOLERANCE_LSB || truth_phase - phase > PHASE_TOLERANCE_LSB)
+        fail($sformatf("element %0d phase %0d, planted %0d", element, phase, truth_phase));
+      if (moved != expected_move)
+        fail($sformatf("fold moved element %0d of law %0d by %0d du, expected %0d", element, law, moved, expected_move));
+      if (moved - truth_delay > DELAY_TOLERANCE_DU + PHASE_TOLERANCE_LSB * int'(carrier_period) / 256 ||
+          truth_delay - moved > DELAY_TOLERANCE_DU + PHASE_TOLERANCE_LSB * int'(carrier_period) / 256)
+        fail($sformatf("fold moved element %0d by %0d du for a planted delay of %0d du", element, moved, truth_delay));
+    end
   endtask
 
   // fold at the field limits from a preloaded table
@@ -170,7 +241,20 @@
     load_case("fold_limits");
     program_case(1, 1);
     expect_case_fold();
+
+    // watch irq for FOLD_DONE through the fold
+    // Hold each COMMIT back for longer than a status poll, so that the polls see the fold still busy.
+    apb_write(ADDR_IRQ_ENABLE, 32'h1 << EVENT_FOLD_DONE);
+    fold_irq_watch = 1;
+    commit_hold_cycles = 150;
     run_fold(case_law_mask);
+    commit_hold_cycles = 0;
+    fold_irq_watch = 0;
+    repeat (6) @(posedge pclk);
+    if (irq !== 1'b1) fail("irq low after the fold with FOLD_DONE enabled");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    for (int law = 0; law < 4; law++)
+      if (commit_expect[law] && case_law_mask[law]) check_event_irq(8 + law, $sformatf("LAW_OVERFLOW[%0d]", law));
 
     // check that the fold left the stored tables alone
     for (int i = 0; i < 8; i++) begin
@@ -729,6 +813,118 @@
     check_reset_values("after the reset sweep");
   endtask
 
+  // walk every arc of the TAP state diagram, checking tdo in the shift states
+  task automatic tap_state_walk(input int minimum_steps);
+    bit   visited [0:15][0:1];
+    int   missing = 32;
+    int   steps = 0;
+    int   state;
+    logic tms_value;
+
+    foreach (visited[i, j]) visited[i][j] = 0;
+    tap_model_start();
+    while ((missing > 0 || steps < minimum_steps) && steps < 4000) begin
+      // step the model to learn the state of this cycle, then choose TMS for it
+      state = int'(tap_next(tap_model_state, tap_model_tms));
+      if (!visited[state][0] && !visited[state][1]) tms_value = random32() % 2;
+      else if (!visited[state][0]) tms_value = 1'b0;
+      else if (!visited[state][1]) tms_value = 1'b1;
+      else tms_value = random32() % 2;
+      if (!visited[state][tms_value]) missing--;
+      visited[state][tms_value] = 1;
+
+      // Shift ones into the instruction register, so that no update loads SCAN_CFG or MBIST_CTRL.
+      tap_model_step(tms_value, 1'b1);
+      steps++;
+    end
+    if (missing > 0) fail($sformatf("TAP walk left %0d arcs untaken after %0d steps", missing, steps));
+    progress($sformatf("TAP walk took all 32 arcs in %0d steps, %0d tdo bits checked", steps, tap_model_checks));
+  endtask
+
+  // follow a TMS string, shifting the given instruction bits in Shift-IR
+  task automatic tap_model_sequence(input string tms_bits, input logic [3:0] instruction);
+    int ir_bit = 0;
+    for (int i = 0; i < tms_bits.len(); i++) begin
+      if (tap_next(tap_model_state, tap_model_tms) == TAP_SHIFT_IR) begin
+        tap_model_step(tms_bits[i] == "1", instruction[ir_bit % 4]);
+        ir_bit++;
+      end else
+        tap_model_step(tms_bits[i] == "1", 1'b1);
+    end
+  endtask
+
+  // load SCAN_CFG, check that it held the previous value, and tell the clock model
+  task automatic scan_configure(input logic [5:0] value, input logic [5:0] previous);
+    logic [5:0] read_value;
+    scan_cfg_exchange(value, read_value);
+    if (read_value !== previous) fail($sformatf("SCAN_CFG read %02h, expected %02h", read_value, previous));
+    scan_mode_model = value[0];
+    stagger_model = value[1];
+    group_enable_model = value[5:2];
+  endtask
+
+  // shift for a number of edges, then capture
+  task automatic scan_load(input int edges, input string what);
+    int edges_before [0:3];
+    int changes = 0;
+    logic [256:0] last_out;
+    for (int g = 0; g < 4; g++) edges_before[g] = group_edges[g];
+    scan_shift = 1;
+    wait_cycles(1);
+    last_out = {fb_out_valid, fb_out_code};
+    for (int i = 1; i < edges; i++) begin
+      wait_cycles(1);
+      if ({fb_out_valid, fb_out_code} !== last_out) changes++;
+      last_out = {fb_out_valid, fb_out_code};
+    end
+    scan_shift = 0;
+    progress($sformatf("%s: %0d shift edges, group clock edges %0d %0d %0d %0d, fb_out changed %0d times", what, edges,
+                       group_edges[0] - edges_before[0], group_edges[1] - edges_before[1], group_edges[2] - edges_before[2],
+                       group_edges[3] - edges_before[3], changes));
+    wait_cycles(8);
+  endtask
+
+  // shift with stagger and group masks, watching the bus stages on groups 1 and 2
+  task automatic scan_groups();
+    seq_checks_on = 0;
+    apb_checks_on = 0;
+    irq_checks_on = 0;
+    ready_forced = 1;
+    ready_forced_value = 0;
+    fb_random = 1;
+
+    progress("scan mode with stagger, every group enabled");
+    scan_configure(6'h3F, 6'h3E);
+    wait_cycles(10);
+    scan_load(41, "first load");
+    scan_load(23, "second load after a capture");
+
+    progress("scan mode with group masks");
+    scan_configure(6'h37, 6'h3F);
+    scan_load(20, "group 1 disabled");
+    scan_configure(6'h2F, 6'h37);
+    scan_load(20, "group 2 disabled");
+    scan_configure(6'h1B, 6'h2F);
+    scan_load(20, "groups 0 and 3 disabled");
+
+    progress("scan mode without stagger");
+    scan_configure(6'h3D, 6'h1B);
+    scan_load(20, "stagger off");
+
+    // leave scan mode and reset, because the registers hold scan data
+    scan_configure(6'h3E, 6'h3D);
+    wait_cycles(4);
+    fb_random = 0;
+    pulse_resets(RESET_CLK | RESET_APB, RESET_MINIMUM_NS);
+    wait_cycles(8);
+    ready_forced = 0;
+    seq_checks_on = 1;
+    apb_checks_on = 1;
+    irq_checks_on = 1;
+    tap_instruction(IR_IDCODE);
+    check_reset_values("after scan mode");
+  endtask
+
   // check the TAP instructions and memory BIST
   task automatic test_tap_bist();
     logic [31:0] data;
@@ -738,10 +934,21 @@
     logic [3:0]  captured;
     longint      start;
     longint      limit;
+    int          backgrounds;
 
     reset_all(300.0);
     progress("IDCODE after trst_n");
     tap_expect_idcode("after trst_n");
+
+    // walk the state diagram, then leave Update-IR and Update-DR straight for Select-DR
+    progress("TAP state walk");
+    tap_model_bist_status = '0;
+    tap_state_walk(400);
+    tap_model_start();
+    tap_model_sequence({"0000", "1100", "0001", "1100", "0000000000000000000000000000000", "1", "1100", "00001", "0001", "0000", "1", "10"}, IR_IDCODE);
+    if (tap_model_instruction !== IR_IDCODE) fail("TAP sequence did not leave IDCODE selected");
+    progress($sformatf("TAP sequences done, %0d tdo bits checked", tap_model_checks));
+    tap_reset_by_tms();
 
     progress("BYPASS");
     for (int pass = 0; pass < 2; pass++) begin
@@ -789,16 +996,28 @@
 
     for (int background = 0; background < 4; background++) begin
       progress($sformatf("MBIST with background selection %0d", background));
-      start = cycle;
       mbist_control(1'b1, 2'(background));
+      start = cycle;
       mbist_status(status);
       if (status[0]) fail("MBIST done still set after a new start");
       apb_read(ADDR_STATUS, data);
       if (!data[2]) fail($sformatf("STATUS %08h without BIST_OWNS during BIST", data));
       mbist_wait_done(20000, status);
-      progress($sformatf("MBIST done within %0d cycles, status %06h", cycle - start, status));
+      progress($sformatf("MBIST done seen %0d cycles after start, status %06h", cycle - start, status));
       if (status[1]) fail($sformatf("MBIST fail flag set, status %06h", status));
       if (status[23:2] != 0) fail($sformatf("MBIST memory fail flags %06h", status[23:2]));
+
+      // Compare with 2,560 March cycles per background. The upper bound allows for the idle cycles and one status poll.
+      backgrounds = (background == 1 || background == 2) ? 1 : 2;
+      if (cycle - start < 2560 * backgrounds - 8)
+        fail($sformatf("MBIST of %0d backgrounds done %0d cycles after start, under %0d", backgrounds, cycle - start, 2560 * backgrounds));
+      if (cycle - start > 2560 * backgrounds + 800)
+        fail($sformatf("MBIST of %0d backgrounds done %0d cycles after start, over %0d", backgrounds, cycle - start, 2560 * backgrounds + 800));
+
+      // check that done means the memories are released
+      pattern = random32();
+      apb_write(memory_address(MEMORY_LAW + background, 5), pattern);
+      apb_expect(memory_address(MEMORY_LAW + background, 5), pattern, "focal law written right after MBIST done");
       mbist_control(1'b0, 2'(background));
     end
 
@@ -822,6 +1041,8 @@
     if (data[2]) fail("BIST_OWNS high after BIST");
     apb_write(memory_address(MEMORY_REFERENCE, 200), 32'h0F1E_2D3C);
     apb_expect(memory_address(MEMORY_REFERENCE, 200), 32'h0F1E_2D3C, "reference after BIST");
+
+    scan_groups();
   endtask
 
   // sweep and fold under heavy backpressure and random bursts
@@ -834,6 +1055,8 @@
     program_case(0, 0);
     run_sweep(1);
     check_corrections();
+    check_event_irq(EVENT_NO_SIGNAL, "NO_SIGNAL");
+    if (restarts_expected > 0) check_event_irq(EVENT_FIRING_RESTART, "FIRING_RESTART");
     random_bursts = 0;
     burst_to_edge = 0;
 
