@@ -49,3 +49,9 @@ test-four-state:
 	else \
 	    grep "FAIL" $(FOUR_STATE)/bad/run.log | head -2; echo "four-state: the check fails on a reset removed, as it must"; \
 	fi
+
+# Whole sign-off: every stage to GDS, the project's own checks, then the command
+.PHONY: signoff
+signoff:
+	$(MAKE) gds check-layout four-state test-four-state equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)

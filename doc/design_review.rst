@@ -28,7 +28,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
        arrival edge, which is the same at every gap phase, and the constant
        mean lag of half a cycle is calibrated into COMMON_DELAY.
      - bench run phases
-     - open
+     - passes
    * - R2
      - A fold wrapped the focal-law fields. Delay 0 with a correction of -6
        became 2^20 - 6, and amplitude 4,095 times 1.1 became 408.
@@ -37,7 +37,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
        programmable reference amplitude. The fold limits both fields and sets
        an overflow flag per law.
      - bench run fold_limits
-     - open
+     - passes
    * - R3
      - APB and the engine met on busy memories. An APB write between a
        capture read and its write was lost.
@@ -45,7 +45,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - APB reaches a memory only while all its owners are idle, otherwise
        ``pslverr`` with no effect. Capture banks are read only.
      - bench run apb_owners
-     - open
+     - passes
    * - R4
      - A focal-law entry has no phase field, so a phase correction was
        dropped.
@@ -53,7 +53,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - A carrier-period register. The fold converts the phase correction to
        delay before limiting.
      - bench run fold_limits
-     - open
+     - passes
    * - R5
      - With D above 1,744 samples the next firing at 100 us came while the
        window was still open.
@@ -61,7 +61,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - The next FIRE is sent only after the window closes. The firing period
        is max(100 us, (D + 256) x 50 ns).
      - bench run long_delay
-     - open
+     - passes
    * - L1
      - A BIST start during operation took the memories from the engine, and
        ``A_BIST_EN`` could change next to a memory access.
@@ -69,14 +69,14 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - BIST starts only while the engine is idle, with an idle memory cycle
        on each side of a change of ``A_BIST_EN``.
      - bench runs apb_owners and tap_bist
-     - open
+     - passes
    * - L2
      - A fold during a sweep would read the correction table while the solver
        writes it and mix its messages with FIRE requests.
      - low
      - FOLD_START is refused while a sweep runs.
      - bench run apb_owners
-     - open
+     - passes
    * - R6
      - With ``scan_en`` held at 1 in shift, the switch to the capture edge,
        the ``scan_en`` net and capture hold across the group trees were not
@@ -85,14 +85,14 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - In ``shift`` only scan mode is held. ``scan_en`` is a timed input with
        the 4 ns scan budget, and hold is repaired in every mode.
      - shift-mode sign-off timing, with the ``scan_en`` paths in the report
-     - open
+     - open, sign-off timing not run yet
    * - R7
      - Resetting the firing-code bus lost codes and could leave a valid with
        a partly cleared code.
      - high
      - The bus has no reset. ``seq_valid`` clears at a clock edge.
      - bench run fb_reset
-     - open
+     - passes
    * - R8
      - The window opened on any code, so a queued request or a burst's first
        code averaged a burst echo into the result.
@@ -100,14 +100,14 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - Arm on the accepted FIRE, open only on a code that fires the requested
        element alone, and ignore codes while ``seq_burst`` is high.
      - bench run burst
-     - open
+     - passes
    * - R9
      - A free-running phase counter started each load one phase later, so a
        group took its bits one slot late.
      - medium
      - The phase counter is held at 0 while ``scan_en`` is low.
      - scan shift simulation with two loads and a capture between them
-     - open
+     - passes (scan shift simulation)
    * - R10
      - ``presetn`` during a crossing cleared its request, address and data,
        giving a write of 0 or a phantom transfer.
@@ -115,7 +115,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - The crossing's registers hold until the acknowledge returns, and
        ``pready`` stays low until then.
      - bench run presetn
-     - open
+     - passes
    * - R11
      - Twelve lanes with their tree and repair filled a 600 um lane band to
        over 100%.
@@ -123,7 +123,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - Bands are sized from area (lane band about 850 um), and the bus runs
        over the control band's placed rows.
      - first placement, utilization per band and congestion map
-     - open
+     - placed: lanes 53%, control band 46%
    * - R12
      - An outline from the synthesized area left 29 um beside 2,500 um of
        macros, and the receive pins needed a gap through row S1.
@@ -131,7 +131,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - Receive pins land in channel A. The outline comes from the placed area
        with scan flip-flops, and the core is at least 2,560 um wide.
      - floorplan check
-     - open
+     - passes, outline open until RTL freeze
    * - R13
      - A memory clock 0.4 to 0.7 ns early failed input hold on 3,300 pins at
        the slow corner, about 3% of cell area in delay cells.
@@ -139,7 +139,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - The memory clock is 0.8 to 1.0 ns early at the slow corner and at
        least 0.4 ns early at the fast corner.
      - clock arrival report at both corners, hold-buffer area against 2%
-     - open
+     - open: 0.39 to 0.73 ns at slow
    * - R14
      - The IR limit was restated against the run's mean power, about 70% of
        the named condition.
@@ -147,7 +147,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - The power analysis is windowed to a span in which all lanes correlate
        while the capture averages.
      - sign-off power and IR with the window, shift-workload IR
-     - open
+     - open, power and IR not run yet
    * - S1
      - An element firing 100 ns late at 1 MHz has its echo delayed and also
        rotated by 36 degrees. The delay and the phase were both corrected,
@@ -158,7 +158,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
        measured delay before the phase fit.
      - bench runs workload and phases against the reference model, and the
        model's check against the planted errors
-     - open
+     - passes
    * - S2
      - ``rst_n`` falling while a message was offered cleared its register at
        once, and the sequencer could accept a cleared or half-changed
@@ -168,7 +168,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
        its release, so ``seq_valid`` and ``seq_data`` clear together just
        after one edge.
      - bench run resets
-     - open
+     - passes
    * - S3
      - A burst that started after a calibration firing, before its window
        opened, was averaged into the element's sums without any flag.
@@ -176,7 +176,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - A burst at any edge from the matched code to the window's last sample
        aborts the firing and restarts the element's N firings.
      - bench run burst
-     - open
+     - passes
    * - S4
      - During a BIST run an APB write to a memory completed without error and
        was lost, and a fold could send march data to the sequencer as focal
@@ -186,4 +186,4 @@ for every row. L1 and L2 are lesser fixes from the first review.
        after ``A_BIST_EN`` falls. APB memory accesses and engine starts are
        refused with ``pslverr`` meanwhile.
      - bench runs apb_owners and tap_bist
-     - open
+     - passes
