@@ -113,11 +113,11 @@ dict for {macro group} $memory_group {
     set level [lindex $best 1]
     set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]
     set pin_box [[$macro findITerm A_CLK] getBBox]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] memory_clock_$name]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] memory_clock_buffer_$name]
     $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [lindex $path $level 0]
-    set branch [odb::dbNet_create $block memory_clock_$name]
+    set branch [odb::dbNet_create $block memory_clock_net_$name]
     [$buffer findITerm X] connect $branch
     foreach pin {A_CLK A_BIST_CLK} {
         [$macro findITerm $pin] connect $branch

@@ -220,11 +220,11 @@ foreach chain $chains {
             lassign [centre $previous_inst] lx ly
             set latch [new_inst sg13g2_dllrq_1 scan_lockup_$index $lx $ly]
             set tie [new_inst sg13g2_tiehi scan_lockup_tie_$index $lx $ly]
-            [$tie findITerm L_HI] connect [new_net scan_lockup_tie_$index]
+            [$tie findITerm L_HI] connect [new_net scan_lockup_tie_net_$index]
             [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
             [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
             [$latch findITerm D] connect $previous
-            set previous [new_net scan_lockup_$index]
+            set previous [new_net scan_lockup_out_$index]
             [$latch findITerm Q] connect $previous
             incr latches
         }
