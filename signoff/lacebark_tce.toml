@@ -39,3 +39,15 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns = "ir_window_start_ns"
 to_ns = "ir_window_end_ns"
+
+# Lockup latches between clock trees on the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch where a chain passes from the APB registers' test clock to the group clock"
+
+# Inputs that the APB slave does not need
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are word-aligned, and the crossing starts in the setup phase, so the access phase adds nothing the slave must read"
