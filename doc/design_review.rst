@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had only the
 customer's requirements and the plan. They worked concrete cases through it
 and reported only faults they could show. A second review of the same kind
 found the cases S1 to S4. The plan and Lacebark-TCE Specification were fixed
-for every row. L1 and L2 are lesser fixes from the first review.
+for every row. The states are those of the runs that the README names. L1 and L2 are lesser fixes from the first review.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - In ``shift`` only scan mode is held. ``scan_en`` is a timed input with
        the 4 ns scan budget, and hold is repaired in every mode.
      - shift-mode sign-off timing, with the ``scan_en`` paths in the report
-     - open, sign-off timing not run yet
+     - shift passes in the first partial sign-off run
    * - R7
      - Resetting the firing-code bus lost codes and could leave a valid with
        a partly cleared code.
@@ -147,7 +147,7 @@ for every row. L1 and L2 are lesser fixes from the first review.
      - The power analysis is windowed to a span in which all lanes correlate
        while the capture averages.
      - sign-off power and IR with the window, shift-workload IR
-     - open, power and IR not run yet
+     - functional window 0.63%, shift workload open
    * - S1
      - An element firing 100 ns late at 1 MHz has its echo delayed and also
        rotated by 36 degrees. The delay and the phase were both corrected,
