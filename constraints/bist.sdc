@@ -14,9 +14,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/ports.tcl
 
-# Scan inputs reach only the scan data pins, which the held scan enable keeps
-# off every path here. They get the shift budget so that no input is left
-# without a delay.
-set scan_in [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 $scan_in
-set_input_delay {*}$core -max 4.0 $scan_in
+# Scan inputs held low outside shift. They reach only the scan data pins,
+# which the held scan enable keeps off every path, and the specification
+# gives them a budget in shift alone.
+set_case_analysis 0 [get_ports {scan_in[*]}]
