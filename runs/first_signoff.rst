@@ -64,9 +64,13 @@ inverter chain on the routed database. Neither was tried.
 The other misses:
 
 - structure: the lockup latch of chain 2 and the unread inputs ``paddr[1:0]``
-  and ``penable`` were not listed. Both are now listed with their reasons.
+  and ``penable`` were not listed. Both are now listed with their reasons, and
+  structure passed when rerun alone on the same layout.
 - constrained: the scan inputs had no input delay in ``func`` and ``bist``.
-  The constraints now give them one.
+  A delay there failed the sdc check, because the specification budgets the
+  scan ports in ``shift`` alone, so the two modes now hold the scan inputs low
+  by case analysis. Rerun alone on the same layout with the constraints of
+  commit 8337780, sdc, constrained and exceptions passed.
 - crossings: 12,722 crossings in ``func`` and ``bist`` and 2,561 in ``shift``
   have no entry yet (the reset synchronizers, the APB handshake, the TAP's
   static configuration, irq).
