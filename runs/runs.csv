@@ -16,3 +16,4 @@ route-trial,2026-12-22,f75a071 with the floorplan fixes; ROUTE_OVERFLOW_TRIAL=1,
 cts-route-trial,2026-12-22,f75a071 with the floorplan fixes,cts,0.477,0.000,0.231,,,1619670,"memory clocks 0.39 to 0.73 ns early at slow and 0.07 to 0.27 at fast (R13 window not met); hold cells 363 (0.36%)"
 ci-clean-checkout,2026-12-22,4b3240d,route (trial detailed route; no ECO in CI),0.416,0.000,0.225,276,32,1620000,"make ci from a clean checkout in 14 min; synthesis 100,769 cells; equivalence of the routed netlist passed in 29 s; scan shift simulation passed; mutants 24 of 30 (bench of 0b5613b: 26 of 30)"
 first-signoff,2026-12-22,e8356e2,final (sign-off timing layout logic),-0.154,,0.108,,0,1625600,"SIGNOFF FAIL: structure, crossings, slack, electrical, constrained; IR 0.63%; power 145.9 mW; routing passed"
+ci-clean-checkout-2,2026-12-22,8337780,route (trial detailed route; no ECO in CI),,,,254,32,1617000,"make ci from a clean checkout in 14 min; equivalence of the routed netlist passed in 32 s; scan shift simulation passed; mutants 26 of 30 and 19 of 20"
