@@ -15,9 +15,7 @@ foreach inst [$block getInsts] {
 # Repair setup, hold and limits on extracted wires, routing each round
 # incrementally. A round that makes timing worse is taken back.
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $out/drc.rpt]
+repair_routed 3 0.0 $::env(HOLD_MARGIN) $rules $out/drc.rpt
 
 # Count what changed
 set added 0

@@ -16,7 +16,7 @@ foreach net [$block getNets] {
     set name [string map {\\ {}} [$net getName]]
     if {[regexp {^(fb_in_|fb_out_|u_fb\.stage[12]_)} $name]} { lappend bus_nets $name }
 }
-set_net_routing -layers Metal3-Metal5 [get_nets $bus_nets]
+keep_net_layers Metal3-Metal5 [get_nets $bus_nets]
 puts "route: [llength $bus_nets] bus nets kept to Metal3 to Metal5"
 
 # Global route; stop here if it overflows
@@ -60,7 +60,7 @@ if {$overflow > 0} {
 
 # Detailed route, stopped after 40 minutes so that a route that does not
 # converge ends with its violations counted
-detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_time_limit 2400
+route_in_detail $out/drc.rpt 2400
 set violations [router_violations]
 puts "route: $violations router violations"
 set channel [open $out/violations.txt w]
