@@ -147,3 +147,5 @@ ci-flow: check-floorplan test-floorplan early test-scan check-layout
 clean-flow:
 	rm -rf $(BUILD)
 include ci.mk
+include handoff.mk
+include shift_ir.mk

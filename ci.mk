@@ -14,14 +14,16 @@ cases-check:
 model-check:
 	python3 model/check_model.py
 
-# Lock, design description, bench and mutants
+# Lock, design description, bench, coverage and mutants
 bench-check:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci-bench -j $(SIDE_THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j $(SIDE_THREADS)
 
 # The layout runs through detailed routing even while global routing still
-# overflows, so that every later check runs and the overflow stays listed
+# overflows, so that every later check runs and the overflow stays listed.
+# The scan shift simulation runs on the routed netlist.
 ci-layout:
-	$(MAKE) ci-flow equiv test-equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1
+	$(MAKE) ci-flow equiv test-equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1 \
+	    SCAN_SIM_STAGE=route SCAN_SIM_DATABASE=$(BUILD)/route/routed.odb
 
 ci: cases-check model-check bench-check four-state test-four-state ci-layout
 
@@ -53,5 +55,6 @@ test-four-state:
 # Whole sign-off: every stage to GDS, the project's own checks, then the command
 .PHONY: signoff
 signoff:
-	$(MAKE) gds check-layout four-state test-four-state equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1
+	$(MAKE) gds check-layout four-state test-four-state equiv test-equiv scan-sim test-scan-sim \
+	    shift-ir test-shift-ir handoff test-handoff ROUTE_OVERFLOW_TRIAL=1
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)

@@ -4,7 +4,8 @@ SCAN_SIM_DIR := build/scan_sim
 SCAN_SIM_THREADS ?= $(SIDE_THREADS)
 
 # The scan stage's database by default. A later stage's database or Verilog
-# netlist can be given with the chain description written beside it.
+# netlist can be given, with that stage's target and the chain description.
+SCAN_SIM_STAGE ?= scan
 SCAN_SIM_DATABASE ?= $(BUILD)/scan/scan.odb
 SCAN_SIM_CHAINS ?= $(BUILD)/scan/chains.txt
 SCAN_SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -37,7 +38,7 @@ scan_sim_netlist = case "$(SCAN_SIM_DATABASE)" in \
 
 .PHONY: scan-sim test-scan-sim
 
-scan-sim: scan
+scan-sim: $(SCAN_SIM_STAGE)
 	rm -rf $(SCAN_SIM_DIR)/good && mkdir -p $(SCAN_SIM_DIR)/good
 	$(call scan_sim_netlist,$(SCAN_SIM_DIR)/good)
 	cp $(SCAN_SIM_CHAINS) $(SCAN_SIM_DIR)/good/chains.txt
@@ -48,7 +49,7 @@ scan-sim: scan
 
 # The simulation must fail on two neighbours swapped in the chain description,
 # and on a netlist whose groups all follow group 0's enable
-test-scan-sim: scan
+test-scan-sim: $(SCAN_SIM_STAGE)
 	rm -rf $(SCAN_SIM_DIR)/swapped $(SCAN_SIM_DIR)/unstaggered
 	mkdir -p $(SCAN_SIM_DIR)/swapped $(SCAN_SIM_DIR)/unstaggered
 	$(call scan_sim_netlist,$(SCAN_SIM_DIR)/swapped)

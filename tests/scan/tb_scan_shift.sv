@@ -52,6 +52,7 @@ module tb_scan_shift;
 
   integer seed = 32'h5ca1_ab1e;
   int     errors = 0;
+  string  dump_file = "";
   int     shift_edge = 0;
   int     pulses [4] = '{0, 0, 0, 0};
   int     measured [16];
@@ -214,6 +215,14 @@ module tb_scan_shift;
     shift(LONGEST + 4, "fill");
     check_state("zero fill", LONGEST + 4, drive);
 
+    // Dump the nets over both loads and the capture between them when
+    // +dump=FILE is given. The TAP setup, the reset and the zero fill stay out.
+    if ($value$plusargs("dump=%s", dump_file)) begin
+      $dumpfile(dump_file);
+      $dumpvars(1, dut);
+      $display("scan-sim: dump of the nets from %0.0f ps", $realtime * 1000.0);
+    end
+
     // Flush a one and random bits through: each output stays low for exactly its chain length
     foreach (measured[c]) measured[c] = -1;
     $display("scan-sim: flushing %0d bits through every chain", STREAM);
@@ -253,6 +262,11 @@ module tb_scan_shift;
     shift(LONGEST, "unload capture");
     $display("scan-sim: capture unloaded, %0d of %0d captured bits unknown", unknown, TOTAL);
     check_state("second pattern loaded", LONGEST, drive);
+    if (dump_file != "") begin
+      $dumpoff;
+      $dumpflush;
+      $display("scan-sim: dump of the nets to %0.0f ps", $realtime * 1000.0);
+    end
 
     // Unload the second pattern with zeros behind it
     $display("scan-sim: unloading the second pattern");
