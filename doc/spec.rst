@@ -558,12 +558,11 @@ repaired in all three modes.
 Group map
 ---------
 
-Each group is a set of whole units in one quarter of the die from west to
+Each group is a set of whole units in one slice of the die from west to
 east, so that each group's tree covers one compact region. The flip-flop
-counts of the groups must be equal within 10%. The map below is a first
-figure and is rebalanced after synthesis. The RTL holds it as local
-parameters, one place per container. Lane l is in group floor(4 x l /
-LANES).
+counts of the groups must be equal within 10%. The RTL holds the map as local
+parameters, one place per container, and the lanes are split 3, 4, 3 and 1
+over groups 0 to 3 to balance the counts at eleven lanes.
 
 .. list-table::
    :header-rows: 1
@@ -573,23 +572,21 @@ LANES).
      - Slice
      - Units
    * - 0
-     - west quarter
-     - lanes of group 0, ``apb_if`` (through the test clock mux),
-       ``reg_file``, ``mbist_ctrl``, capture slices 0, 3 and 6 with their
-       banks
+     - west
+     - lanes 0 to 2, ``apb_if`` (through the test clock mux), ``reg_file``,
+       ``mbist_ctrl``, capture slices 0, 3 and 6 with their banks
    * - 1
-     - second quarter
-     - lanes of group 1, ``fb_pipe`` stage 1, the receive input registers and
-       capture control, capture slices 1 and 4 with their banks,
-       ``corr_feed``, the reference
+     - centre west
+     - lanes 3 to 6, ``fb_pipe`` stage 1, the receive input registers,
+       capture slices 1 and 4 with their banks, the reference
    * - 2
-     - third quarter
-     - lanes of group 2, ``fb_pipe`` stage 2, capture slices 2, 5 and 7 with
-       their banks, ``cal_ctrl``, ``seq_link``
+     - centre east
+     - lanes 7 to 9, ``fb_pipe`` stage 2, capture slices 2, 5 and 7 with their
+       banks, ``cal_ctrl``, ``corr_feed``, ``focal_law``
    * - 3
-     - east quarter
-     - lanes of group 3, ``peak_unit``, ``ls_solver``, ``focal_law``, the
-       correction and focal-law tables
+     - east
+     - lane 10, ``peak_unit``, ``ls_solver``, ``seq_link``, the correction and
+       focal-law tables
 
 The banks of channel c are on the group of capture slice c.
 
@@ -618,10 +615,14 @@ edges, which tells ``apb_if`` that the registers are in reset. In scan mode
 ``rst_n`` reaches every register directly.
 
 ``presetn`` resets ``apb_if`` alone, through a reset synchronizer with
-asynchronous assertion and release after two ``pclk`` edges. The registers of
-the APB handshake (request, address, data and direction) are reset only by
-``clk_reset_p``, never by ``presetn``, so that a transfer already handed to
-the ``clk`` domain finishes its crossing.
+asynchronous assertion and release after two ``pclk`` edges. The APB
+handshake is never reset by ``presetn``, so that a transfer already handed to
+the ``clk`` domain finishes its crossing. Its request clears synchronously
+once ``clk_reset_p``, resampled by a second synchronizer, has been low for
+two ``pclk`` edges. The address, data and direction have no reset, and the
+synchronizer of the acknowledge has none either, because the acknowledge
+clears with the ``clk`` domain. The asynchronous edge of ``clk_reset_p``
+therefore reaches no ``pclk`` register other than the synchronizers.
 
 ``trst_n`` resets ``tap_ctrl`` asynchronously to Test-Logic-Reset, which
 clears scan mode and the BIST start, so a BIST run stops.

@@ -27,10 +27,13 @@ module apb_if (
   wire launch;
   wire complete;
 
-  // Synchronize the acknowledge
-  sync_cell u_ack_sync (
+  // Synchronize the acknowledge. It has no reset of its own, because the
+  // acknowledge itself clears with the clk domain.
+  sync_cell #(
+    .RESET (0)
+  ) u_ack_sync (
     .clk     (clk),
-    .reset_n (clk_reset_p),
+    .reset_n (1'b1),
     .d       (hs_ack),
     .q       (ack_sync)
   );
@@ -57,8 +60,10 @@ module apb_if (
   assign complete = hs_req && ack_sync;
 
   // The request ignores presetn, so a transfer in flight finishes even when its response is dropped.
-  always @(posedge clk or negedge clk_reset_p) begin
-    if (!clk_reset_p)
+  // It clears on the resampled clk-domain reset, so that the reset's
+  // asynchronous edge reaches no register of this domain beyond the synchronizer.
+  always @(posedge clk) begin
+    if (!clk_running)
       hs_req <= 1'b0;
     else if (launch)
       hs_req <= 1'b1;
