@@ -610,15 +610,18 @@ To test the memories:
 4. Load MBIST_CTRL with start 0.
 
 Done and the fail flags clear when start rises again. A run that is stopped
-by start falling or by ``trst_n`` leaves done at 0. BIST leaves every memory's
-contents undefined, so you reload the reference and the focal-law tables
-after it.
+by start falling or by ``trst_n`` leaves done at 0. BIST overwrites every
+memory, so you reload the reference and the focal-law tables after it. It
+writes each word at the address that the word has in its memory window, so a
+run that is stopped leaves each memory as the march had left it at the stop.
 
 Scan
 ----
 
 You enter scan mode by loading SCAN_CFG with scan mode 1 while the engine is
-idle. In scan mode ``rst_n`` drives every asynchronous reset directly, the
+idle. If you enter it while a sweep or fold runs, that operation is lost, but
+the group clocks still follow the stagger, so the registers of each unit
+change only on the edges of its group. In scan mode ``rst_n`` drives every asynchronous reset directly, the
 memories are disabled and ``scan_en`` selects shift. Shift runs at 100 MHz on
 ``clk``. With stagger enabled, group g shifts on edges 4i + g + 1 of every
 load, so group 0 takes the first edge. Chain k of group g runs from

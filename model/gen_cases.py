@@ -315,8 +315,12 @@ def define_cases():
     workload["errors"] = {17: (-420, 118, 21), 18: (310, 141, -37), 19: (0, 128, 0), 20: (775, 104, 58)}
     cases.append(workload)
 
+    # Receiver 0 sits close to the element, so channel 0 peaks near lag 7, inside the lags of the
+    # first pass whose first samples come from the prologue read
     fullscale = base_case("fullscale", 0, 0, 4, 8)
     fullscale["errors"] = {0: (-150, 112, -90)}
+    fullscale["target_lag"] = 14.0
+    fullscale["ring_shift"] = (-1500, -1000)
     fullscale["rails"] = True
     fullscale["noise"] = 1.0
     cases.append(fullscale)

@@ -27,6 +27,13 @@
   logic         fb_out_valid_previous = 1'b0;
   logic [255:0] fb_out_code_previous = '0;
 
+  // load phases at which the link outputs changed
+  bit           link_watch = 0;
+  logic [3:0]   link_change_phases = '0;
+  int           link_changes = 0;
+  logic         seq_valid_seen = 1'b0;
+  logic [63:0]  seq_data_seen = '0;
+
   // seq_burst plan and history, by edge
   longint burst_from_edge = 0;
   longint burst_to_edge = 0;
@@ -428,6 +435,14 @@
                      cycle, (scan_phase + 3) % 4, group_enable_model, stagger_model));
     fb_out_valid_previous = fb_out_valid;
     fb_out_code_previous = fb_out_code;
+
+    // record the phase of every shift edge that changed the link outputs
+    if (link_watch && !functional_edge[cycle % 4] && (seq_valid !== seq_valid_seen || seq_data !== seq_data_seen)) begin
+      link_change_phases[(scan_phase + 3) % 4] = 1'b1;
+      link_changes++;
+    end
+    seq_valid_seen = seq_valid;
+    seq_data_seen = seq_data;
 
     // check scan_out low outside scan mode
     if (tap_reset_applied && !scan_mode_model && scan_out !== 16'h0000)

@@ -856,6 +856,10 @@
   // load SCAN_CFG, check that it held the previous value, and tell the clock model
   task automatic scan_configure(input logic [5:0] value, input logic [5:0] previous);
     logic [5:0] read_value;
+
+    // Mark scan mode before the exchange when entering it, because Update-DR sets it one TAP step
+    // before the exchange returns, and scan_out carries chain data from then on.
+    if (value[0]) scan_mode_model = 1;
     scan_cfg_exchange(value, read_value);
     if (read_value !== previous) fail($sformatf("SCAN_CFG read %02h, expected %02h", read_value, previous));
     scan_mode_model = value[0];
@@ -882,6 +886,50 @@
                        group_edges[0] - edges_before[0], group_edges[1] - edges_before[1], group_edges[2] - edges_before[2],
                        group_edges[3] - edges_before[3], changes));
     wait_cycles(8);
+  endtask
+
+  // shift during a fold and check that the link outputs move on one phase of the load
+  task automatic scan_during_fold();
+    int phases;
+
+    progress("scan mode entered during a fold");
+    seq_checks_on = 0;
+    apb_checks_on = 0;
+    irq_checks_on = 0;
+    ready_percent = 50;
+    apb_write(ADDR_CTRL, 32'h2);
+
+    // Load scan mode with the fold running, against the idle rule of scan entry, so that seq_link has
+    // messages to move. The rule protects the fold's state, which the reset below discards, and the
+    // group clocks follow the phase counter whatever the engine does.
+    scan_configure(6'h3F, 6'h3E);
+    random_bursts = 1;
+    burst_spacing = 24;
+    link_change_phases = '0;
+    link_changes = 0;
+    link_watch = 1;
+    scan_load(400, "load during a fold");
+    link_watch = 0;
+    random_bursts = 0;
+    burst_to_edge = 0;
+
+    // Every register of seq_link sits in one group, so with stagger its outputs change on one phase alone.
+    phases = $countones(link_change_phases);
+    progress($sformatf("seq_valid and seq_data changed at %0d shift edges, on phases %04b", link_changes, link_change_phases));
+    if (link_changes == 0)
+      fail("seq_valid and seq_data never changed in a load during a fold");
+    else if (phases != 1)
+      fail($sformatf("seq_valid and seq_data changed on %0d phases of a staggered load (%04b)", phases, link_change_phases));
+
+    // leave scan mode and reset, because the registers hold scan data
+    scan_configure(6'h3E, 6'h3F);
+    wait_cycles(4);
+    pulse_resets(RESET_CLK | RESET_APB, RESET_MINIMUM_NS);
+    wait_cycles(8);
+    ready_percent = 70;
+    seq_checks_on = 1;
+    apb_checks_on = 1;
+    irq_checks_on = 1;
   endtask
 
   // shift with stagger and group masks, watching the bus stages on groups 1 and 2
@@ -923,6 +971,52 @@
     irq_checks_on = 1;
     tap_instruction(IR_IDCODE);
     check_reset_values("after scan mode");
+  endtask
+
+  // A value that neither background writes, so the words that the march has not reached stand out
+  localparam logic [31:0] MARCH_PRELOAD = 32'h3C5A_96E1;
+
+  logic [31:0] march_residue [0:255];
+
+  // give a word of the solid march over the preload, stopped in an element after reaching some words
+  function automatic logic [31:0] solid_march_word(input int element, input int reached, input int word);
+    case (element)
+      0:       return (word < reached) ? 32'h0000_0000 : MARCH_PRELOAD;
+      1:       return (word < reached) ? 32'hFFFF_FFFF : 32'h0000_0000;
+      2:       return (word < reached) ? 32'h0000_0000 : 32'hFFFF_FFFF;
+      3:       return (word >= 256 - reached) ? 32'hFFFF_FFFF : 32'h0000_0000;
+      4:       return (word >= 256 - reached) ? 32'h0000_0000 : 32'hFFFF_FFFF;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+  // find the stop point of the solid march that the reference shows
+  function automatic bit find_march_stop(output int element, output int reached);
+    bit matched;
+    for (element = 0; element < 6; element++)
+      for (reached = 0; reached <= 256; reached++) begin
+        matched = 1;
+        for (int word = 0; word < 256 && matched; word++)
+          if (march_residue[word] !== solid_march_word(element, reached, word)) matched = 0;
+        if (matched) return 1;
+      end
+    return 0;
+  endfunction
+
+  // read the reference after a stopped run and match it to one stop point of the march
+  task automatic check_stopped_march();
+    int element;
+    int reached;
+    int differ = 0;
+    for (int word = 0; word < 256; word++) apb_read(memory_address(MEMORY_REFERENCE, word), march_residue[word]);
+    if (find_march_stop(element, reached)) begin
+      progress($sformatf("reference shows the solid march stopped in element %0d after %0d words", element, reached));
+      return;
+    end
+    for (int word = 0; word < 256; word++)
+      if (march_residue[word] !== march_residue[0]) differ++;
+    fail($sformatf("reference after a stopped run matches no stop point of the march (word 0 %08h, word 127 %08h, word 128 %08h, word 255 %08h, %0d words differ from word 0)",
+                   march_residue[0], march_residue[127], march_residue[128], march_residue[255], differ));
   endtask
 
   // check the TAP instructions and memory BIST
@@ -1021,8 +1115,11 @@
       mbist_control(1'b0, 2'(background));
     end
 
-    // stop a run by lowering start
+    // preload the reference, so that a stopped run leaves its stop point there
     progress("MBIST stopped by lowering start");
+    for (int word = 0; word < 256; word++) apb_write(memory_address(MEMORY_REFERENCE, word), MARCH_PRELOAD);
+
+    // stop a run by lowering start
     mbist_control(1'b1, 2'd0);
     limit = cycle + 5000;
     data = '0;
@@ -1039,9 +1136,11 @@
     wait_cycles(20);
     apb_read(ADDR_STATUS, data);
     if (data[2]) fail("BIST_OWNS high after BIST");
+    check_stopped_march();
     apb_write(memory_address(MEMORY_REFERENCE, 200), 32'h0F1E_2D3C);
     apb_expect(memory_address(MEMORY_REFERENCE, 200), 32'h0F1E_2D3C, "reference after BIST");
 
+    scan_during_fold();
     scan_groups();
   endtask
 
