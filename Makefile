@@ -11,8 +11,9 @@ BUILD := build/$(DESIGN)
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-# Core size. The outline follows the placed cell area with scan flip-flops
-# in, at 63% utilization with the 22 macros, as a 3:2 rectangle.
+# Core size, at 63% utilization with the 22 macros, as a 3:2 rectangle. The
+# cell area stays at the plan's 1.8 mm2: the placed 1.63 mm2 would give a core
+# of 2,542 um, narrower than two rows of six macros with their centre gap need.
 PLACED_CELL_AREA_UM2 ?= 1800000
 MACRO_AREA_UM2 := 1088747
 UTILIZATION := 63
@@ -126,9 +127,9 @@ picture: place
 check-floorplan: place
 	python3 flow/check_floorplan.py $(BUILD)/place/placed.def
 
-# Floorplan, scan, routing and slack targets on the routed layout
-check-layout: route
-	python3 flow/check_floorplan.py $(BUILD)/route/routed.def --scan --routed
+# Floorplan, scan, routing and slack targets on the routed and repaired layout
+check-layout: eco
+	python3 flow/check_floorplan.py $(BUILD)/eco/eco.def --scan --routed
 
 # The scan checks fail on a chain without its lockup latch and on an ungated output
 test-scan: scan

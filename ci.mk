@@ -20,10 +20,10 @@ bench-check:
 
 # The layout runs through detailed routing even while global routing still
 # overflows, so that every later check runs and the overflow stays listed.
-# The scan shift simulation runs on the routed netlist.
+# The scan shift simulation runs on the routed and repaired netlist.
 ci-layout:
 	$(MAKE) ci-flow equiv test-equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1 \
-	    SCAN_SIM_STAGE=route SCAN_SIM_DATABASE=$(BUILD)/route/routed.odb
+	    SCAN_SIM_STAGE=eco SCAN_SIM_DATABASE=$(BUILD)/eco/eco.odb
 
 ci: cases-check model-check bench-check four-state test-four-state ci-layout
 

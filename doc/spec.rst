@@ -734,9 +734,10 @@ follows this order:
 
 The idle cycles on each side of a change of ``A_BIST_EN`` are a rule of the
 memory's datasheet. A falling start or ``trst_n`` stops a run at once, through
-the same steps 4 and 5 without setting done. A run leaves the contents of
-every macro undefined, so you reload the reference and the focal-law tables
-afterwards.
+the same steps 4 and 5 without setting done. A run overwrites every macro, so
+you reload the reference and the focal-law tables afterwards. Each word is
+written at the address that it has in its memory window, so a stopped run
+leaves each macro as the march had left it.
 
 
 Memories
@@ -786,10 +787,15 @@ the register leaves, so that the macros see the edge early:
 
 Hold at the slow corner needs about 0.62 ns of early edge (0.91 ns of hold
 plus 0.05 ns of uncertainty, less the fastest clock-to-output delay of the
-launching flip-flop). A tree level's delay at the fast corner is roughly half
-its delay at the slow corner (estimate), so the 0.4 ns needed at the fast
-corner sets the lower limit of 0.8 ns at the slow corner. Both limits must be
-checked, since neither corner implies the other. The early edge also adds to
+launching flip-flop). A tree level's delay at the fast corner was taken as
+roughly half its delay at the slow corner, so the 0.4 ns needed at the fast
+corner set the lower limit of 0.8 ns at the slow corner. Both limits are
+checked, since neither corner implies the other. In the layout the fast
+corner sees only 0.25 to 0.42 of the slow corner's lead, because the memory
+branch carries long wires, whose delay changes little between the corners,
+while the register tree's lead is cell delay. Where the slow window is met,
+the fast corner therefore sees 0.2 to 0.35 ns, and the remaining hold at the
+memory inputs is repaired with delay cells within the budget. The early edge also adds to
 the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack
 on the paths into the macros. Without the early clock, the 3,300 input pins
 of the 22 macros (150 each, counting both ports) would need hold buffers far
@@ -849,8 +855,20 @@ Rows S1 and S2 lie against each other. Their spare width forms one gap of at
 least 60 um at the centre, which carries the receive data of channels 3 to 7
 and the read data of channels 0 to 2 north. Row S3's gaps carry its read data
 and the reference north. Placement blockages keep logic out of narrow
-channels beside macros, and the floorplan script finds every macro and pin by
-query.
+channels beside macros, whose rows are removed too, so that no Metal1 rail
+brings the core grid's via stacks next to a memory's own grid. The floorplan
+script finds every macro and pin by query.
+
+The die is 2,702.4 by 1,803.1 um with a core of 2,622.7 by 1,750.1 um, sized
+at 63% utilization from the plan's 1.8 mm2 of cells. The final layout holds
+1.63 mm2 of cells, with the scan flip-flops, the clock tree and the repairs
+in, so the same outline gives 59%. At 63% that area gives a core 2,542 um
+wide, and two rows of six macros with their spacing and the 60 um centre gap
+need 2,579 um. Floorplans with five macro rows at that size were tried and
+overflowed global routing by 1,699 tracks and more, because the correlation
+feed gathers the read data of all eight channels from both ends of the die
+(run record "Five-row floorplan at 63% utilization"). The outline therefore
+stays, and the utilization target is open.
 
 The receive pins are on the south edge within channel A. The firing-code bus
 enters on the west edge and leaves on the east edge at the height of the
@@ -882,9 +900,16 @@ Clock
 -----
 
 The clock enters at the centre of the north edge. A balanced trunk feeds the
-four group gates, one at the centre of each quarter, and each gate feeds a
-tree over its quarter. The memory clocks branch early from each tree, as
-described in section "Memories".
+four group gates, each placed at the centre of its registers, and each gate
+feeds a tree over its slice. Below each gate a delay cell and a strong buffer
+drive the register tree, which deepens it by about 0.45 ns at the slow
+corner, so that the memories can lead their registers by 1 ns. The memory
+clocks branch from strong buffers of their own on the gate's output (at most
+seven memories on each, for the kit's fanout limit of 8), or from a level of
+the register tree, through one buffer beside each macro whose size and tap
+are trimmed to the window of section "Memories". The four registers on the
+ungated clock (the phase counter and the reset synchronizer) get a delay cell
+of their own to stay in step with the gated registers.
 
 
 Sizes and margins

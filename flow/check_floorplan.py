@@ -476,6 +476,9 @@ def main(path, scan, routing):
     if routing:
         folder = os.path.dirname(path)
         overflow = os.path.join(folder, "overflow.txt")
+        if not os.path.exists(overflow):
+            # The ECO stage reroutes incrementally, so the global route's overflow is the route stage's
+            overflow = os.path.join(os.path.dirname(folder), "route", "overflow.txt")
         if os.path.exists(overflow):
             tracks, edges = (int(v) for v in open(overflow).read().split()[:2])
             report("global_route_overflow", tracks == 0, f"{tracks} tracks of overflow on {edges} gcell edges")

@@ -61,8 +61,165 @@ set early_low 0.8
 set early_high 1.0
 set early_fast 0.4
 
-# Nets from the clock leaf of a register up its tree, to the first buffer
-# below the group gate. The gate is a weak cell and takes no more load. Only
+# The register tree under a group gate is about 1.2 ns deep at the slow
+# corner, too shallow for the memories to lead their registers by 1 ns and
+# keep 0.4 ns at the fast corner. Put a delay cell and a strong buffer
+# between each gate and its register tree, and feed the memory branches from
+# strong buffers of their own on the gate's output, so that their wires load
+# no register path.
+set tree_delay sg13g2_dlygate4sd2_1
+proc move_loads {from to} {
+    foreach iterm [$from getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [$iterm getMTerm]
+        set inst [$iterm getInst]
+        $iterm disconnect
+        [$inst findITerm [$pin getName]] connect $to
+    }
+}
+proc clock_cell {name master x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Gates as the tree builder left them; it may copy a gate to share its load
+set group_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[regexp {^u_scan\.group\[(\d)\]\.} [string map {\\ {}} [$inst getName]] -> group]} {
+        lappend group_gates [list $group $inst]
+    }
+}
+puts "cts: [llength $group_gates] group clock gates after the tree is built"
+
+# Delay cell and driver under each gate
+set copy 0
+foreach entry $group_gates {
+    lassign $entry group gate
+    set gated [[$gate findITerm GCLK] getNet]
+    set x [[$gate getBBox] xMin]
+    set y [[$gate getBBox] yMin]
+    set delay_net [clock_net group_clock_delay_net_$copy]
+    set tree_net [clock_net group_clock_tree_net_$copy]
+    move_loads $gated $tree_net
+    set delay [clock_cell group_clock_delay_$copy $tree_delay $x $y]
+    [$delay findITerm A] connect $gated
+    [$delay findITerm X] connect $delay_net
+    set driver [clock_cell group_clock_driver_$copy sg13g2_buf_16 $x $y]
+    [$driver findITerm A] connect $delay_net
+    [$driver findITerm X] connect $tree_net
+    incr copy
+}
+
+# Even out the groups: a group whose registers see the edge more than
+# 0.1 ns before the latest group's gets a slower delay cell
+proc group_arrival {net} {
+    set times {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend times [arrival [get_pins [string map {\\ {}} [$inst getName]]/CLK] slow]
+            }
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set delays {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    for {set index 0} {$index < $copy} {incr index} {
+        lappend means [group_arrival [$block findNet group_clock_tree_net_$index]]
+    }
+    set latest [tcl::mathfunc::max {*}$means]
+    puts "cts: group register arrivals [lmap mean $means { format %.3f $mean }] ns at the slow corner"
+    set changed 0
+    for {set index 0} {$index < $copy} {incr index} {
+        set delay [$block findInst group_clock_delay_$index]
+        set speed [lsearch $delays [[$delay getMaster] getName]]
+        if {$latest - [lindex $means $index] > 0.1 && $speed < [llength $delays] - 1} {
+            $delay swapMaster [$db findMaster [lindex $delays $speed+1]]
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+
+# Memory roots on the output of each group's original gate, seven memory
+# branches at most on each, for the kit's fanout limit of 8
+set memory_root [dict create]
+dict for {group gate} $gates {
+    set members [lsort -real -index 1 [lmap {macro owner} $memory_group {
+        if {$owner != $group} continue
+        list $macro [[$macro getBBox] xMin]
+    }]]
+    set x [[$gate getBBox] xMin]
+    set y [[$gate getBBox] yMin]
+    set part 0
+    for {set first 0} {$first < [llength $members]} {incr first 7} {
+        set net [clock_net memory_clock_root_net_${group}_$part]
+        set root [clock_cell memory_clock_root_${group}_$part sg13g2_buf_16 $x $y]
+        [$root findITerm A] connect [[$gate findITerm GCLK] getNet]
+        [$root findITerm X] connect $net
+        foreach member [lrange $members $first [expr {$first + 6}]] {
+            dict set memory_root [lindex $member 0] $root
+        }
+        incr part
+    }
+}
+
+# The few registers on the ungated clock (the phase counter and the reset
+# synchronizer) get a delay cell of about the same delay, so that they stay
+# in step with the gated registers that they talk to.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+set ungated 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL"} continue
+    set source $net
+    while {[set driver [clock_driver $source]] ne ""} {
+        if {![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver ne "" || "clk" ni [lmap term [$source getBTerms] { $term getName }]} continue
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+    set leaf [odb::dbNet_create $block ungated_clock_net_$name]
+    $leaf setSigType CLOCK
+    $clock disconnect
+    $clock connect $leaf
+    set box [$inst getBBox]
+    set delay [clock_cell ungated_clock_delay_$name sg13g2_dlygate4sd3_1 [$box xMin] [$box yMin]]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $leaf
+    incr ungated
+}
+puts "cts: delay cells before $ungated registers of the ungated clock"
+detailed_placement
+estimate_parasitics -placement
+
+# Nets from the clock leaf of a register up its tree, to the buffer right
+# after the group gate. The gate is a weak cell and takes no more load. Only
 # nets in phase with the leaf are kept, in case the tree has inverters.
 proc ancestors {register} {
     set nets {}
@@ -75,8 +232,8 @@ proc ancestors {register} {
         }
         if {$driver eq ""} break
         set master [[[$driver getInst] getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv)_} $master]} break
-        if {!$phase} {
+        if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} break
+        if {!$phase && ![string match sg13g2_dlygate* $master]} {
             set time [arrival [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] slow]
             set loads [expr {[llength [$net getITerms]] - 1}]
             lappend nets [list $net $time $loads]
@@ -89,9 +246,13 @@ proc ancestors {register} {
     return $nets
 }
 
-# Hang each memory on a buffer of its own, fed from the net above its output
-# register's leaf whose edge comes 0.8 to 1.0 ns early at the slow corner.
-# Those registers sit at the memory's pins, so their branch passes nearby.
+# Hang each memory on a buffer of its own, fed from its memory root or from
+# the net above its output register's leaf whose edge comes about 1.1 ns
+# early at the slow corner. Those registers sit at the memory's pins, so
+# their branch passes nearby. The buffer takes about 0.15 ns of the lead,
+# which leaves the memory near the top of the window, where the fast corner
+# still sees 0.4 ns.
+set tap_lead 1.12
 set chosen [dict create]
 dict for {macro group} $memory_group {
     regsub {\.u_macro$} [string map {\\ {}} [$macro getName]] {} wrapper
@@ -101,12 +262,14 @@ dict for {macro group} $memory_group {
     }
     if {$register eq ""} { error "cts: no output register of $wrapper" }
     set register_time [neighbour_arrival $macro slow]
+    set root [dict get $memory_root $macro]
     set path [ancestors $register]
+    lappend path [list [[$root findITerm X] getNet] [arrival [get_pins [$root getName]/X] slow] 0]
     set best ""
     set level 0
     foreach entry $path {
         lassign $entry net time loads
-        set cost [expr {abs($register_time - $time - 1.0) + ($loads >= 8 ? 10 : 0)}]
+        set cost [expr {abs($register_time - $time - $tap_lead) + ($loads >= 8 ? 10 : 0)}]
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $level] }
         incr level
     }
@@ -128,39 +291,79 @@ detailed_placement
 estimate_parasitics -placement
 
 # Where a memory still sees its edge outside the window, trim its branch: a
-# slower or faster buffer first, then a net one level down or up the tree
+# slower or faster buffer first, then a net one level down or up the tree.
+# The steps are coarser than the window, so a branch that comes back to a
+# setting it has had takes the best one it has seen and stays there.
 set speeds {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
-for {set round 1} {$round <= 8} {incr round} {
+# In this kit the fast corner sees about 0.3 to 0.4 of the slow corner's
+# lead, so both limits can seldom hold. The slow window counts first.
+proc window_miss {early early_at_fast} {
+    global early_low early_high early_fast
+    expr {10 * (max($early_low - $early, 0) + max($early - $early_high, 0)) + max($early_fast - $early_at_fast, 0)}
+}
+set seen [dict create]
+set settled [dict create]
+for {set round 1} {$round <= 12} {incr round} {
     set moved 0
     dict for {macro branch} $chosen {
+        if {[dict exists $settled $macro]} continue
         lassign $branch buffer path level
         set name [string map {\\ {}} [$macro getName]]
         set early [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}]
-        if {$early >= $early_low && $early <= $early_high} continue
+        set early_at_fast [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]
         set speed [lsearch $speeds [[$buffer getMaster] getName]]
-        set last [expr {[llength $path] - 1}]
-        if {$early > $early_high && ($early - $early_high < 0.15 || $level == 0) && $speed < [llength $speeds] - 1} {
-            $buffer swapMaster [$db findMaster [lindex $speeds $speed+1]]
-        } elseif {$early > $early_high && $level > 0} {
-            incr level -1
-        } elseif {$early < $early_low && ($early_low - $early < 0.15 || $level == $last) && $speed > 0} {
-            $buffer swapMaster [$db findMaster [lindex $speeds $speed-1]]
-        } elseif {$early < $early_low && $level < $last} {
-            incr level
-        } else {
+        set miss [window_miss $early $early_at_fast]
+        dict set seen $macro [list $level $speed] $miss
+        if {$miss == 0} {
+            dict set settled $macro 1
             continue
         }
-        if {$level != [lindex $branch 2]} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [lindex $path $level 0]
+        set last [expr {[llength $path] - 1}]
+        set next_level $level
+        set next_speed $speed
+        if {$early > $early_high} {
+            if {($early - $early_high < 0.15 || $level == 0) && $speed < [llength $speeds] - 1} {
+                incr next_speed
+            } elseif {$level > 0} {
+                incr next_level -1
+            }
+        } elseif {($early_low - $early < 0.15 || $level == $last) && $speed > 0} {
+            incr next_speed -1
+        } elseif {$level < $last} {
+            incr next_level
         }
-        dict set chosen $macro [list $buffer $path $level]
-        incr moved
+        if {[dict exists $seen $macro [list $next_level $next_speed]] || ($next_level == $level && $next_speed == $speed)} {
+            set best ""
+            dict for {setting value} [dict get $seen $macro] {
+                if {$best eq "" || $value < [lindex $best 1]} { set best [list $setting $value] }
+            }
+            lassign [lindex $best 0] next_level next_speed
+            dict set settled $macro 1
+        }
+        if {$next_speed != $speed} {
+            $buffer swapMaster [$db findMaster [lindex $speeds $next_speed]]
+        }
+        if {$next_level != $level} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [lindex $path $next_level 0]
+        }
+        dict set chosen $macro [list $buffer $path $next_level]
+        if {$next_level != $level || $next_speed != $speed} { incr moved }
     }
-    puts "cts: round $round trimmed $moved memory clock branches"
+    puts "cts: round $round trimmed $moved memory clock branches, [dict size $settled] of [dict size $chosen] settled"
     if {!$moved} break
     detailed_placement
     estimate_parasitics -placement
+}
+
+# Report where each branch ended
+dict for {macro branch} $chosen {
+    lassign $branch buffer path level
+    set name [string map {\\ {}} [$macro getName]]
+    puts [format "cts: %s on level %d of %d through %s, %.3f ns early at slow, %.3f at fast" $name $level \
+        [expr {[llength $path] - 1}] [[$buffer getMaster] getName] \
+        [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}] \
+        [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]]
 }
 
 # Constraints again with the trees built, so that the port delays count from
@@ -175,9 +378,11 @@ set_mode func
 estimate_parasitics -placement
 report_clock_arrivals $out/clock_before_repair.rpt
 
-# Repair setup, then hold in every mode at both corners with a margin
+# Repair setup, then hold in every mode at both corners with a margin. The
+# limits get a margin too, since sign-off extracts 12% more capacitance at
+# the slow corner than the flow's estimates.
 set hold_margin $::env(HOLD_MARGIN)
-repair_design
+repair_design -slew_margin 10 -cap_margin 15
 repair_timing -setup -setup_margin 0.05
 
 # Cell area, without the memories

@@ -40,6 +40,9 @@ close $channel
 # Router violations left
 set violations [router_violations]
 puts "eco: $violations router violations"
+set channel [open $out/violations.txt w]
+puts $channel $violations
+close $channel
 
 # Save the stage
 write_db $out/eco.odb

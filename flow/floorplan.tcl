@@ -107,14 +107,19 @@ place_row $row_s3 R0 {12 13 16 14 15}
 # near the centre for the north pins
 place_row $row_n R0 {{18 19 20} {21 17}}
 
-# Rows under the macros and their halo go
+# Rows under the macros and their halo go, and so do the rows of every
+# channel between macros up to 140 um wide, which takes no cells. Rows also
+# keep 10.08 um from a macro's side, a little more than a TopMetal1 strap is
+# wide: a rail under a strap that overhangs a macro's edge brought the core
+# grid's via stacks up to TopMetal1 beside the memory grid's TopVia1 arrays
+# (router cut and spacing violations).
 set halo 4.80
-cut_rows -halo_width_x $halo -halo_width_y $halo
+set narrow 140.0
+cut_rows -halo_width_x 10.08 -halo_width_y $halo -row_min_width $narrow
 
 # Block the halo and every channel between macros up to 140 um wide. The
 # gaps of row S3 (135 um) then carry only wires from channel B north to the
 # lanes: with cells in them, global routing overflowed there.
-set narrow 140.0
 set boxes {}
 foreach inst [dict values $memories] {
     set box [$inst getBBox]

@@ -21,8 +21,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Memory grid: Metal5 straps across each macro tie its Metal4 supply pins to
-# the TopMetal1 straps
-define_pdn_grid -name memory -macro -cells $memory -grid_over_boundary
+# the TopMetal1 straps. They stay inside the macro: drawn over its edge, their
+# TopVia1 arrays met the core grid's via stacks there and broke TV1.a, TV1.b
+# and M5.b.
+define_pdn_grid -name memory -macro -cells $memory
 add_pdn_stripe -grid memory -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}

@@ -6,8 +6,11 @@ set out $::env(FLOW_OUTPUT)
 set ::clock_tree_built 1
 source flow/modes.tcl
 
-# Routing capacity. The tracks lie on the cells' grid, so a light adjustment serves.
-set_global_routing_layer_adjustment Metal2-TopMetal1 0.3
+# Routing capacity. The tracks lie on the cells' grid, so a light adjustment
+# serves. At 0.3 a global route with 276 tracks of overflow still routed in
+# detail with 32 violations, all on the memory grid's vias, so the global
+# router keeps 15% of each layer for the detailed router.
+set_global_routing_layer_adjustment Metal2-TopMetal1 0.15
 
 # Firing-code bus on Metal3 to Metal5 over the control band, between its pins
 # and the two pipeline stages

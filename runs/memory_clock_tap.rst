@@ -52,3 +52,40 @@ copies of a group fed by one extra buffer on the trunk net of the group
 gate. The long wires from that buffer to the copies made the memories late
 instead of early (from -0.14 to +0.52 ns at the slow corner, and down to
 -0.38 ns at the fast corner), so the copies were taken out of the flow again.
+
+Memory roots and a deeper register tree
+---------------------------------------
+
+Runs ``cts-delay-after-gate``, ``cts-memory-roots`` and ``cts-roots-sd2``
+(``make cts`` on the rows-of-six placement). The register tree under each
+group gate was about 1.2 ns deep at the slow corner, so no tap below the gate
+could lead by 1 ns. The flow now puts a delay cell and a ``sg13g2_buf_16``
+between each gate and its register tree, and feeds the memory branches from
+``sg13g2_buf_16`` memory roots of their own on the gate's output, seven
+memories at most on each.
+
+In ``cts-delay-after-gate`` a single buffer after the gate fed both the delay
+cell and the memory branches. A memory buffer that tapped the delay cell's
+output loaded that weak cell with a millimetre of wire, and the registers of
+group 3 came 2.4 ns later than those of group 0 (setup -1.95 ns before
+repair). With separate memory roots (``cts-memory-roots``) the group means
+lay within 0.02 ns, and with ``sg13g2_dlygate4sd2_1`` as the delay cell
+(``cts-roots-sd2``) 17 of the 22 memories met the slow-corner window. No
+memory met 0.4 ns at the fast corner, where every lead was 0.25 to 0.42 of
+the slow one:
+
+=================== ============== =============== =============== ============
+Run                 Register mean  Memories early  Memories early  Hold cells
+                    slow (ns)      slow (ns)       fast (ns)       (area)
+=================== ============== =============== =============== ============
+cts-memory-roots    2.26           0.72 to 1.10    0.17 to 0.42    182 (0.21%)
+cts-roots-sd2       2.37           0.72 to 1.05    0.21 to 0.34    197 (0.18%)
+=================== ============== =============== =============== ============
+
+The memory branches carry up to a millimetre of wire from the root to the
+macro, whose delay changes far less between the corners than a cell's, so the
+branch loses less of its delay at the fast corner than the register tree
+does. The trim therefore ranks the slow window first and takes the best fast
+lead within it. The fast-corner bound of R13 stays open: hold at the memory
+inputs is repaired within the budget (0.18% of the cell area in hold cells),
+which is what the bound protects.

@@ -17,3 +17,10 @@ cts-route-trial,2026-12-22,f75a071 with the floorplan fixes,cts,0.477,0.000,0.23
 ci-clean-checkout,2026-12-22,4b3240d,route (trial detailed route; no ECO in CI),0.416,0.000,0.225,276,32,1620000,"make ci from a clean checkout in 14 min; synthesis 100,769 cells; equivalence of the routed netlist passed in 29 s; scan shift simulation passed; mutants 24 of 30 (bench of 0b5613b: 26 of 30)"
 first-signoff,2026-12-22,e8356e2,final (sign-off timing layout logic),-0.154,,0.108,,0,1625600,"SIGNOFF FAIL: structure, crossings, slack, electrical, constrained; IR 0.63%; power 145.9 mW; routing passed"
 ci-clean-checkout-2,2026-12-22,8337780,route (trial detailed route; no ECO in CI),,,,254,32,1617000,"make ci from a clean checkout in 14 min; equivalence of the routed netlist passed in 32 s; scan shift simulation passed; mutants 26 of 30 and 19 of 20"
+place-rows-of-four,2026-12-23,68544bd with five macro rows and the group map for them,place,,,,,,,"core 2,542 x 1,693 um at 63%; groups 2,491 2,506 2,521 2,452; lanes placed into the gap of rows S1 and S2; stopped before routing"
+route-rows-blocked,2026-12-23,68544bd with five macro rows and their gaps blocked,route (global),0.470,0.000,0.021,3718,,,"channel B 151 um at 56%; overflow at the inner ends of the macro pairs and over rows S3 and S4"
+route-channel-b-227,2026-12-23,68544bd with five macro rows and channel B 227 um,route (global),0.444,0.000,-0.035,2243,,,"overflow at the east inner end of rows S3 and S4"
+route-rows-aligned,2026-12-23,68544bd with five macro rows and rows S3 and S4 spread,route (global),0.885,0.000,-0.055,1699,,,"742 tracks at a layer adjustment of 0.15; overflow in channel B east on the correlation feed"
+route-six-wide,2026-12-23,68544bd with rows of six,route (global),0.516,0.000,-0.017,631,,,"75 tracks at a layer adjustment of 0.15; channel B east of the centre gap"
+cts-memory-roots,2026-12-23,68544bd with rows of six and memory roots,final,0.224,0.000,0.110,73,32,1613188,"memories 0.72 to 1.10 ns early at slow, 0.17 to 0.42 at fast; 32 router violations on TopVia1 of the supply grids next to macros; ECO added 662 cells"
+cts-roots-sd2,2026-12-23,68544bd with rows of six and the channel rows removed,final,0.794,0.000,0.111,54,0,1607480,"delay cell sd2; memories 0.72 to 1.05 ns early at slow, 0.21 to 0.34 at fast; 0 router violations; ECO added 1017 cells; VSS north pin of the centre left its strap (rows beside row N removed)"
