@@ -22,9 +22,10 @@ proc check_routes {} {
 
 # Repair setup, hold and limits on the routed layout with extracted wires,
 # rerouting each round incrementally; a round that makes timing worse is
-# taken back
-proc repair_routed {rounds setup_margin hold_margin rules report} {
+# taken back. Limit repairs take the options of repair_design given.
+proc repair_routed {rounds setup_margin hold_margin rules report {design_options {}}} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
+        -design_args $design_options \
         -route_args [list -output_drc $report]
 }
