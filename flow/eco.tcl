@@ -15,7 +15,11 @@ foreach inst [$block getInsts] {
 # Repair setup, hold and limits on extracted wires, routing each round
 # incrementally. A round that makes timing worse is taken back.
 set rules $platform/rcx_patterns.rules
-repair_routed 3 0.0 $::env(HOLD_MARGIN) $rules $out/drc.rpt
+# Sign-off extracts 12% more capacitance at the slow corner than these rules
+# give. On the worst path of the sign-off run of commit 141f2a4 that cost 0.10 ns
+# (+0.067 ns here, -0.036 ns there), and one output 3% over its capacitance
+# limit, so setup aims 0.2 ns high and the limits keep a margin.
+repair_routed 3 0.2 $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -cap_margin 15}
 
 # Count what changed
 set added 0
