@@ -4,10 +4,14 @@ include = "signoff/lacebark_tce.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder of the layout; another can be given with -D build=FOLDER
+[vars]
+build = "build/lacebark_tce"
+
 [files]
-synth = "build/lacebark_tce/synth/lacebark_tce.v"
-def = "build/lacebark_tce/final/lacebark_tce.def"
-gds = "build/lacebark_tce/final/lacebark_tce.gds"
+synth = "$build/synth/lacebark_tce.v"
+def = "$build/final/lacebark_tce.def"
+gds = "$build/final/lacebark_tce.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
