@@ -50,7 +50,7 @@ FINAL_KEY := $(call key,flow/setup.tcl flow/final.tcl flow/write_chains.tcl flow
 GDS_KEY := $(call key,flow/merge_gds.py,$(FINAL_KEY))
 
 .PHONY: synth floorplan place scan cts route eco final gds picture check-floorplan check-layout \
-    test-floorplan test-scan early ci-flow clean-flow
+    test-floorplan test-layout test-scan early ci-flow clean-flow
 
 synth: $(BUILD)/synth/done.$(SYNTH_KEY)
 floorplan: $(BUILD)/grid/done.$(GRID_KEY)
@@ -142,11 +142,16 @@ test-scan: scan
 test-floorplan: place
 	python3 tests/floorplan/test_flipped_macro.py $(BUILD)/place/placed.def
 
+# The check of the repaired layout fails on too many hold buffers, a receive
+# pin on the wrong edge and a square die
+test-layout: eco
+	python3 tests/floorplan/test_layout_faults.py $(BUILD)/eco/eco.def
+
 # Constraints and taps before routing
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def -j $(SIDE_THREADS)
 
-ci-flow: check-floorplan test-floorplan early test-scan check-layout
+ci-flow: check-floorplan test-floorplan early test-scan check-layout test-layout
 
 clean-flow:
 	rm -rf $(BUILD)

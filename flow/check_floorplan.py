@@ -21,6 +21,7 @@ ROWS = {"S1": range(0, 6), "S2": range(6, 12), "S3": [12, 13, 14, 15, 16], "N": 
 FACING = {"S1": "south", "S2": "north", "S3": "south", "N": "south"}
 NORTH_PINS = r"(clk|rst_n|pclk|presetn|tck|trst_n|paddr|psel|penable|pwrite|pwdata|prdata|pready|pslverr|irq|tms|tdi|tdo|scan_en|scan_in|scan_out|seq_valid|seq_data|seq_ready|seq_burst)(\[\d+\])?"
 
+HOLD_SHARE = 2.0
 SCAN_GROUPS = 4
 SCAN_CHAINS = 16
 SCAN_BALANCE = 0.10
@@ -471,6 +472,13 @@ def main(path, scan, routing):
     if routing:
         open_nets = [n for n, terms in nets.items() if len(terms) > 1 and n not in routed and n not in ("VDD", "VSS")]
         report("routed", wires and not open_nets, f"{len(routed)} nets routed on {sorted(w for w in wires if w in LAYERS)}, {len(open_nets)} unrouted {open_nets[:3]}")
+
+    # Hold buffers (named hold* by the repair) against 2% of the cell area
+    if routing:
+        hold = sum(sizes[m][0] * sizes[m][1] for n, m, _, _, _ in components if m in sizes and re.match(r"hold\d", n))
+        count = sum(1 for n, m, _, _, _ in components if re.match(r"hold\d", n))
+        report("hold_buffers", cells > 0 and 100 * hold / cells < HOLD_SHARE,
+               f"{count} hold buffers, {hold:.0f} um2, {100 * hold / cells:.2f}% of the cell area (limit {HOLD_SHARE}%)")
 
     # Router violations and slack of the routed layout, from the stage's reports
     if routing:
