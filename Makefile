@@ -12,8 +12,8 @@ RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
 # Core size, at 63% utilization with the 22 macros, as a 3:2 rectangle. The
-# cell area stays at the plan's 1.8 mm2: the placed 1.63 mm2 would give a core
-# of 2,542 um, narrower than two rows of six macros with their centre gap need.
+# cell area stays at the plan's 1.8 mm2: the placed 1.62 mm2 would give a core
+# of 2,539 um, narrower than two rows of six macros with their centre gap need.
 PLACED_CELL_AREA_UM2 ?= 1800000
 MACRO_AREA_UM2 := 1088747
 UTILIZATION := 63

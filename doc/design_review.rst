@@ -85,7 +85,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - In ``shift`` only scan mode is held. ``scan_en`` is a timed input with
        the 4 ns scan budget, and hold is repaired in every mode.
      - shift-mode sign-off timing, with the ``scan_en`` paths in the report
-     - shift passes in the first partial sign-off run
+     - passes (``shift`` +0.594 ns setup, +0.099 ns hold in the whole sign-off run)
    * - R7
      - Resetting the firing-code bus lost codes and could leave a valid with
        a partly cleared code.
@@ -131,7 +131,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - Receive pins land in channel A. The outline comes from the placed area
        with scan flip-flops, and the core is at least 2,560 um wide.
      - floorplan check, run record "Five-row floorplan at 63% utilization"
-     - receive pins pass; open: at 63% the placed area gives 2,542 um, so the core stays 2,622 um at 59%
+     - receive pins pass; open: at 63% the placed area gives 2,539 um, so the core stays 2,622 um at 59%
    * - R13
      - A memory clock 0.4 to 0.7 ns early failed input hold on 3,300 pins at
        the slow corner, about 3% of cell area in delay cells.
@@ -147,7 +147,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The power analysis is windowed to a span in which all lanes correlate
        while the capture averages.
      - sign-off power and IR with the window, shift-workload IR
-     - passes: see the README
+     - passes: 0.61% in the functional window, 0.47% in the shift workload
    * - S1
      - An element firing 100 ns late at 1 MHz has its echo delayed and also
        rotated by 36 degrees. The delay and the phase were both corrected,

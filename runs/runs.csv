@@ -24,3 +24,7 @@ route-rows-aligned,2026-12-23,68544bd with five macro rows and rows S3 and S4 sp
 route-six-wide,2026-12-23,68544bd with rows of six,route (global),0.516,0.000,-0.017,631,,,"75 tracks at a layer adjustment of 0.15; channel B east of the centre gap"
 cts-memory-roots,2026-12-23,68544bd with rows of six and memory roots,final,0.224,0.000,0.110,73,32,1613188,"memories 0.72 to 1.10 ns early at slow, 0.17 to 0.42 at fast; 32 router violations on TopVia1 of the supply grids next to macros; ECO added 662 cells"
 cts-roots-sd2,2026-12-23,68544bd with rows of six and the channel rows removed,final,0.794,0.000,0.111,54,0,1607480,"delay cell sd2; memories 0.72 to 1.05 ns early at slow, 0.21 to 0.34 at fast; 0 router violations; ECO added 1017 cells; VSS north pin of the centre left its strap (rows beside row N removed)"
+signoff-e8356e2-layout,2026-12-23,final layout of e8356e2 with the bench and configuration of 02c3fc9,whole sign-off,-0.154,,0.108,,36,1625555,"SIGNOFF FAIL: gatesim (bench race on scan_out), drc (TV1.a, TV1.b, M5.b at strap overhangs), crossings unlisted, setup and capacitance open; LVS, IR 0.63% and equivalence passed"
+signoff-141f2a4,2026-12-23,141f2a4,whole sign-off,-0.036,,0.100,58,0,1619376,"SIGNOFF FAIL on the stale crossings row only; setup -0.036 ns on the BIST fail compare, one pin at 309.9 fF; DRC, LVS, gatesim, mutants 28/30 and 20/20 passed"
+layout-07c5ddf,2026-12-23,07c5ddf,final,0.791,0.000,0.110,58,0,1619735,"make gds at default settings; memories 0.82 to 1.11 ns early at slow, 0.22 to 0.36 at fast; 880 hold cells (0.42%); shift-workload IR 0.47% and 0.37% at 34.7 mW"
+signoff-07c5ddf,2026-12-23,07c5ddf,whole sign-off,0.051,,0.099,58,0,1619735,"SIGNOFF PASS, 29 checks; IR 0.61% at 143.9 mW; own targets open: utilization 59%, global-route overflow 58, fast-corner memory lead"

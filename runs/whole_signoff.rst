@@ -1,0 +1,95 @@
+Whole sign-off runs
+===================
+
+Runs ``signoff-e8356e2-layout``, ``signoff-141f2a4`` and ``signoff-07c5ddf``:
+``signoff run signoff/lacebark_tce.toml`` with every check, in ``func``,
+``shift`` and ``bist`` at the slow, typical and fast corners. Each took 50 to 60
+minutes at ``-j 6`` to ``-j 12``, most of it in DRC.
+
+
+First whole run
+---------------
+
+``signoff-e8356e2-layout`` read the final layout of commit e8356e2 with the
+bench, constraints and configuration of commit 02c3fc9. It failed on four
+groups::
+
+    FAIL  gatesim      23 of 24 items passed
+    FAIL  drc          3 of 6 items passed
+    OPEN  crossings    3 of 6 items passed
+    OPEN  slack        61 of 63 items passed
+    fail rule/TV1.b: 22 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um'
+    fail setup/func/slow_1p08V_125C: -0.15395 ns, u_mbist.address[2] to
+         u_mem.u_law[0].u_ram.u_macro/A_BIST_ADDR[2]
+
+The DRC markers (TV1.a, TV1.b, M5.b, 36 in all) were the 32 markers of the
+trial detailed route: wherever a TopMetal1 strap overhangs a macro's edge, the
+memory grid's Metal5 straps and TopVia1 arrays met the core grid's via stacks
+from the Metal1 rails beside the macro. The flow now keeps the memory grid
+inside its macro, removes the rows of narrow channels, and keeps rows 10.08 um
+from a macro's side, more than a strap is wide. The router's check of the
+layout, which had passed, does not see these cuts, which the router itself
+flagged in the trial route.
+
+The gate-level failure (``scan_out 0215 outside scan mode``) came from a bench
+race: scan mode is set at Update-DR, one TAP step before the bench's exchange
+returned, so the final netlist drove chain data on ``scan_out`` while the bench
+still expected it low. The bench now marks scan mode before the exchange.
+
+The crossing check listed 12,722 crossings without an entry. Entries by scheme
+were written, and the check then found one real fault: the raw ``rst_n``
+reached data registers of the APB slave through the asynchronous reset of its
+request and acknowledge synchronizer, so a reset in the acknowledge phase
+could let a transfer start between ``pclk`` edges. The request now clears on
+the resampled reset and the acknowledge synchronizer has no reset (commit
+2618af7, the RTL freeze). LVS, IR, power, equivalence and the RTL comparison
+passed.
+
+Run on the new clock tree and grid
+----------------------------------
+
+``signoff-141f2a4`` read the layout of commit 141f2a4. DRC, LVS, gate-level
+simulation (both netlists, three random starts and all ones), mutants,
+crossings, IR and routing passed. Two groups were open::
+
+    fail setup/func/slow_1p08V_125C: -0.03571 ns (at least 0),
+         u_mbist.check_expected2[12]$_DFF_PN0_/Q to u_mbist.fail$_DFFE_PN0P_/D
+    fail capacitance/func/slow_1p08V_125C: worst rebuffer7518/X 309.9 fF (at most 300)
+
+The path ran through two ``sg13g2_inv_1`` rebuffers with 0.84 ns slews. The
+flow timed it at +0.067 ns with the platform's extraction rules, and
+sign-off's slow corner adds 12% of capacitance, so the routed repair now aims
+0.2 ns above zero with 10% slew and 15% capacitance margins (commit 07c5ddf).
+A run of the slack and electrical checks on that layout passed both, at
++0.051 ns setup and +0.099 ns hold.
+
+Run on the layout of 07c5ddf
+----------------------------
+
+``signoff-07c5ddf`` read the layout that ``make gds`` built from commit
+07c5ddf (``-D build=`` named its build folder) and gave SIGNOFF PASS, 29
+checks passed and none open::
+
+    PASS  crossings    12 of 12 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        60 of 60 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed, 3136 s
+    SIGNOFF PASS lacebark_tce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.051 ns in ``func`` and ``bist`` and +0.594 ns in ``shift`` at
+the slow corner, hold +0.099 ns in ``shift`` at the fast corner, IR drop
+0.61% (7.3 mV) at 143.9 mW in the workload window, with 15,056 crossings
+matched to their entries. The run wrote its figures to ``runs/signoff.csv``.
+The project's own targets for utilization, global-route overflow and the
+fast-corner memory lead stay open in ``signoff/pending``, so the design is not
+signed off.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-e8356e2-layout -0.154     +0.108    12,722 open    36    pass   tap_bist fails 0.63%
+signoff-141f2a4        -0.036     +0.100    pass           0     pass   pass           0.61%
+signoff-07c5ddf        +0.051     +0.099    pass           0     pass   pass           0.61%
+====================== ========== ========= ============== ===== ====== ============== ==========
