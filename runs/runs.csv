@@ -28,3 +28,4 @@ signoff-e8356e2-layout,2026-12-23,final layout of e8356e2 with the bench and con
 signoff-141f2a4,2026-12-23,141f2a4,whole sign-off,-0.036,,0.100,58,0,1619376,"SIGNOFF FAIL on the stale crossings row only; setup -0.036 ns on the BIST fail compare, one pin at 309.9 fF; DRC, LVS, gatesim, mutants 28/30 and 20/20 passed"
 layout-07c5ddf,2026-12-23,07c5ddf,final,0.791,0.000,0.110,58,0,1619735,"make gds at default settings; memories 0.82 to 1.11 ns early at slow, 0.22 to 0.36 at fast; 880 hold cells (0.42%); shift-workload IR 0.47% and 0.37% at 34.7 mW"
 signoff-07c5ddf,2026-12-23,07c5ddf,whole sign-off,0.051,,0.099,58,0,1619735,"SIGNOFF PASS, 29 checks; IR 0.61% at 143.9 mW; own targets open: utilization 59%, global-route overflow 58, fast-corner memory lead"
+ci-clean-checkout-3,2026-12-23,af8c0d0,eco (CI flow),0.789,0.000,0.110,58,0,1619735,"make ci from a clean checkout with an empty HOME in 18 min 19 s; layout identical to layout-07c5ddf (58 tracks, 0 router violations, 880 hold cells); equivalence and scan shift simulation on the repaired netlist passed, each failing case failed"
