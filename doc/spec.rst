@@ -853,7 +853,10 @@ from south to north:
 
 Rows S1 and S2 lie against each other. Their spare width forms one gap of at
 least 60 um at the centre, which carries the receive data of channels 3 to 7
-and the read data of channels 0 to 2 north. Row S3's gaps carry its read data
+and the read data of channels 0 to 2 north. Within each group of three the
+macros of these rows stand 14.4 um apart, and those gaps carry part of the
+same wiring on Metal2 and Metal4 (run record "Global routing at the straps
+and the macro gaps"). Row S3's gaps carry its read data
 and the reference north. Placement blockages keep logic out of narrow
 channels beside macros, whose rows are removed too, so that no Metal1 rail
 brings the core grid's via stacks next to a memory's own grid. The floorplan
@@ -864,7 +867,7 @@ at 63% utilization from the plan's 1.8 mm2 of cells. The final layout holds
 1.62 mm2 of cells, with the scan flip-flops, the clock tree and the repairs
 in, so the same outline gives 59%. At 63% that area gives a core 2,539 um
 wide, and two rows of six macros with their spacing and the 60 um centre gap
-need 2,579 um. Floorplans with five macro rows at that size were tried and
+need 2,617 um. Floorplans with five macro rows at that size were tried and
 overflowed global routing by 1,699 tracks and more, because the correlation
 feed gathers the read data of all eight channels from both ends of the die
 (run record "Five-row floorplan at 63% utilization"). The outline therefore
@@ -893,7 +896,9 @@ two interleaved combs. VDD has a TopMetal1 bar along the north edge that joins
 its three north taps and every VDD strap, and its south taps land on three of
 its straps. VSS is the mirror image with its bar along the south edge.
 Metal5 straps cross the macros and tie their Metal4 supply pins to the straps
-above, and Metal1 rails feed the rows. No decap cells are used, because the
+above, and Metal1 rails feed the rows. Each rail joins each strap above it
+through a via stack of four cuts, which leaves most of the Metal2 and Metal4
+tracks under the straps to signals. No decap cells are used, because the
 kit's decap cells break DRC rule M1.b.
 
 Clock

@@ -71,11 +71,10 @@ set bands [list \
     row_n $row_n [expr {$margin_y + $core_height}]]
 odb::dbStringProperty_create $block bands $bands
 
-# Place one row of macros. Each group is flush with its neighbours at a small
-# spacing; the groups spread over the width with equal gaps between them.
-set spacing 4.80
-proc place_row {y orientation groups} {
-    global margin_x core_width macro_width spacing memories site_width
+# Place one row of macros. Each group stands at a small spacing from its
+# neighbours; the groups spread over the width with equal gaps between them.
+proc place_row {y orientation groups {spacing 4.80}} {
+    global margin_x core_width macro_width memories site_width
     set used 0.0
     foreach group $groups {
         set used [expr {$used + [llength $group] * $macro_width + ([llength $group] - 1) * $spacing}]
@@ -94,11 +93,15 @@ proc place_row {y orientation groups} {
     }
 }
 
-# Row S1: channels 0 to 2, pins south into channel A
-place_row $row_s1 R0 {{0 1 2} {3 4 5}}
+# Row S1: channels 0 to 2, pins south into channel A. The macros of rows S1
+# and S2 stand 14.4 um apart, because the gaps between them carry receive and
+# read data north from channel A on Metal2 and Metal4, and at 4.8 um global
+# routing overflowed in them.
+set passage 14.40
+place_row $row_s1 R0 {{0 1 2} {3 4 5}} $passage
 
 # Row S2: channels 3 to 5, pins north into channel B
-place_row $row_s2 MX {{6 7 8} {9 10 11}}
+place_row $row_s2 MX {{6 7 8} {9 10 11}} $passage
 
 # Row S3: channels 6 and 7 with the reference at the centre, pins south
 place_row $row_s3 R0 {12 13 16 14 15}

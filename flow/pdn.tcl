@@ -18,7 +18,11 @@ set strap_pitch 108.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Keep the via stacks from the rails to the straps to four cuts. Across the
+# whole strap width they blocked every Metal2 and Metal4 track under the
+# straps, and global routing overflowed at the straps' edges.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Memory grid: Metal5 straps across each macro tie its Metal4 supply pins to
 # the TopMetal1 straps. They stay inside the macro: drawn over its edge, their

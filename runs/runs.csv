@@ -29,3 +29,10 @@ signoff-141f2a4,2026-12-23,141f2a4,whole sign-off,-0.036,,0.100,58,0,1619376,"SI
 layout-07c5ddf,2026-12-23,07c5ddf,final,0.791,0.000,0.110,58,0,1619735,"make gds at default settings; memories 0.82 to 1.11 ns early at slow, 0.22 to 0.36 at fast; 880 hold cells (0.42%); shift-workload IR 0.47% and 0.37% at 34.7 mW"
 signoff-07c5ddf,2026-12-23,07c5ddf,whole sign-off,0.051,,0.099,58,0,1619735,"SIGNOFF PASS, 29 checks; IR 0.61% at 143.9 mW; own targets open: utilization 59%, global-route overflow 58, fast-corner memory lead"
 ci-clean-checkout-3,2026-12-23,af8c0d0,eco (CI flow),0.789,0.000,0.110,58,0,1619735,"make ci from a clean checkout with an empty HOME in 18 min 19 s; layout identical to layout-07c5ddf (58 tracks, 0 router violations, 880 hold cells); equivalence and scan shift simulation on the repaired netlist passed, each failing case failed"
+stacks-4,2026-12-23,efeeae2 with four-cut rail via stacks,route,2.241,,0.057,8,0,,"THREADS=7; overflow in the gap at x 1,820 um between rows S1 and S2 macros; setup 1.972 ns at global route"
+stacks-8,2026-12-23,efeeae2 with eight-cut rail via stacks,route,1.786,,,13,0,,"THREADS=7; gap at x 1,820 um and pins of row S2"
+gaps-9.6,2026-12-23,stacks-4 with 9.6 um between the macros of rows S1 and S2,route,1.114,,,8,0,,"THREADS=7; gap at x 1,810 um"
+gaps-14.4,2026-12-23,stacks-4 with 14.4 um between the macros of rows S1 and S2,eco,1.561,,0.113,2,0,1621000,"THREADS=7 and 8, same result; north mouth of the gap at x 1,807 um; ECO 1,398 hold cells (0.66%); kept"
+gaps-14.4-mouths,2026-12-23,gaps-14.4 with clear areas at the gap mouths,route,1.744,,,6,0,,"THREADS=4; overflow moved to other gaps"
+gaps-15.36,2026-12-23,stacks-4 with 15.36 um between the macros of rows S1 and S2,route,1.591,,,47,0,,"THREADS=4; a TopMetal1 column over rows S1 and S2 beside a strap, 35 gcell edges"
+gaps-14.4-rx-centre,2026-12-23,gaps-14.4 with the receive pins of channels 3 to 7 below the centre gap,route,1.087,,,1,0,,"THREADS=7; setup 0.5 ns lower; not kept"

@@ -1,0 +1,68 @@
+Global routing at the straps and the macro gaps
+===============================================
+
+Runs ``stacks-4``, ``stacks-8``, ``gaps-9.6``, ``gaps-14.4``,
+``gaps-14.4-mouths``, ``gaps-15.36`` and ``gaps-14.4-rx-centre``: ``make
+route`` from the synthesized netlist of the frozen RTL, each with the change
+named below, at seven threads (``gaps-14.4`` again at eight, with the same
+result). The overflow is the sum of the congestion report of the global
+route. Setup is the flow's worst slack at the slow corner in the ``func``
+mode, on the global route and after detailed routing.
+
+The 58 tracks of overflow on the layout of commit 07c5ddf lay in two places.
+Forty gcell edges sat in a column every 108 um (x 108, 216, 324 and on), with
+a vertical capacity of 2 and a usage of 3::
+
+    comment: capacity:2 usage:3 congestion:1
+    bbox = (1620.0000, 403.2000) - (1627.2000, 410.4000) on Layer -
+
+These are the gcells at the west edge of the VSS straps. The core grid joined
+each Metal1 rail to each TopMetal1 strap with a via stack of 24 cuts across
+the strap's full 10 um, one every row, and those stacks blocked every Metal2
+and Metal4 track under both rails' straps, 18.5% of the vertical tracks
+below TopMetal1. The rest of the overflow lay around x 1,800 um at the top of
+row S2, on receive registers (``u_cal.u_rx.rx_data_q``) and the read data of
+row S1, which pass from channel A north to channel B through the 4.8 um gaps
+between the macros of a group (capacity 5 and usage 7 there).
+
+The via stacks now keep to four cuts (``-max_columns 4``), which leaves most
+tracks under the straps free (``stacks-4``: 8 tracks). With eight cuts
+(``stacks-8``) 13 were left. What remained was in the gaps of rows S1 and S2,
+so the macros of those rows were set 9.6, 14.4 and 15.36 um apart. At
+15.36 um the centre gap is 62.9 um, just above the plan's 60 um, and at
+14.4 um it is 65.3 um.
+
+==================== ========== ========= ========= ========================================
+Run                  Overflow   Setup GR  Setup DR  Where the overflow is
+                     (tracks)   (ns)      (ns)
+==================== ========== ========= ========= ========================================
+commit 07c5ddf       58         0.462     0.791     strap edges, gaps of rows S1 and S2
+stacks-4             8          1.972     2.241     gap at x 1,820 um, rows S1 and S2
+stacks-8             13         1.411     1.786     gap at x 1,820 um, pins of row S2
+gaps-9.6             8          1.050     1.114     gap at x 1,810 um, pins of row S2
+gaps-14.4            2          1.385     1.562     gap at x 1,807 um, pins of row S2
+gaps-14.4-mouths     6          1.647     1.744     gaps at x 886 and 1,807 um, row S1 pins
+gaps-15.36           47         1.288     1.591     one TopMetal1 column over row S1 and S2
+gaps-14.4-rx-centre  1          0.840     1.087     gap at x 1,807 um
+==================== ========== ========= ========= ========================================
+
+Two further changes were tried on top of ``gaps-14.4``. Clear areas 40 by
+30 um at both mouths of each narrow gap (``gaps-14.4-mouths``) moved the
+overflow to other gaps. Gaps of 15.36 um left a column of TopMetal1 over the
+macros, beside a strap, with one track of capacity and two nets, over the
+full height of rows S1 and S2 (35 gcell edges). Constraining the receive
+pins of channels 3 to 7 to 300 um below the centre gap
+(``gaps-14.4-rx-centre``) left 1 track, because the placer still put their
+registers east of the clear area of channel A, but it cost 0.5 ns of setup,
+so it was not kept.
+
+The flow keeps ``gaps-14.4``: 2 tracks on 2 gcell edges, both at the north
+mouth of the gap between the macros of channels 4 and 5 in row S2, where
+about 50 wires pass through two gcell columns. The detailed route finishes
+with 0 violations in every run above, and the route's setup slack rose by
+0.77 ns, because wires no longer detour round the stacks. The ECO on
+``gaps-14.4`` used 1,398 hold cells (0.66% of the cell area, against 880 and
+0.42% before). The overflow stays open in the pending list with this figure.
+The narrower stacks were not yet checked by the sign-off command's DRC and IR
+analysis when this record was written; the whole sign-off of the layout is in
+record "Whole sign-off runs".
