@@ -57,4 +57,4 @@ test-four-state:
 signoff:
 	$(MAKE) gds check-layout four-state test-four-state equiv test-equiv scan-sim test-scan-sim \
 	    shift-ir test-shift-ir handoff test-handoff ROUTE_OVERFLOW_TRIAL=1
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --record -j $(THREADS)

@@ -7,8 +7,18 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Buffer the ports
+# Buffer the ports, and keep those buffers through every later repair. Setup
+# repair once took out the buffer of presetn, and each port needs a buffer
+# between it and its logic.
 buffer_ports -inputs -outputs
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers kept"
 
 # Global placement, timing driven
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

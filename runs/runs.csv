@@ -36,3 +36,4 @@ gaps-14.4,2026-12-23,stacks-4 with 14.4 um between the macros of rows S1 and S2,
 gaps-14.4-mouths,2026-12-23,gaps-14.4 with clear areas at the gap mouths,route,1.744,,,6,0,,"THREADS=4; overflow moved to other gaps"
 gaps-15.36,2026-12-23,stacks-4 with 15.36 um between the macros of rows S1 and S2,route,1.591,,,47,0,,"THREADS=4; a TopMetal1 column over rows S1 and S2 beside a strap, 35 gcell edges"
 gaps-14.4-rx-centre,2026-12-23,gaps-14.4 with the receive pins of channels 3 to 7 below the centre gap,route,1.087,,,1,0,,"THREADS=7; setup 0.5 ns lower; not kept"
+port-buffers-kept,2026-12-23,e8eee48 with the port buffers kept from placement on,eco,1.562,,0.111,3,0,1628000,"THREADS=5 to route, 7 for the ECO; presetn keeps its buffer; 1,187 hold cells (0.68%); gap at x 1,807 um at both mouths"
