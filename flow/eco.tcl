@@ -16,10 +16,11 @@ foreach inst [$block getInsts] {
 # incrementally. A round that makes timing worse is taken back.
 set rules $platform/rcx_patterns.rules
 # Sign-off extracts 12% more capacitance at the slow corner than these rules
-# give. On the worst path of the sign-off run of commit 141f2a4 that cost 0.10 ns
-# (+0.067 ns here, -0.036 ns there), and one output 3% over its capacitance
-# limit, so setup aims 0.2 ns high and the limits keep a margin.
-repair_routed 3 0.2 $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -cap_margin 15}
+# give, and on long wires behind small cells its delays run further ahead.
+# The BIST compare into u_mbist.fail timed +0.294 ns here and +0.031 ns there
+# on the layout of commit e8eee48, and +0.320 ns against -0.038 ns on that of
+# commit 363201b, so setup aims 0.4 ns high and the limits keep a margin.
+repair_routed 3 0.4 $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -cap_margin 15}
 
 # Count what changed
 set added 0

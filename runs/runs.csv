@@ -29,11 +29,14 @@ signoff-141f2a4,2026-12-23,141f2a4,whole sign-off,-0.036,,0.100,58,0,1619376,"SI
 layout-07c5ddf,2026-12-23,07c5ddf,final,0.791,0.000,0.110,58,0,1619735,"make gds at default settings; memories 0.82 to 1.11 ns early at slow, 0.22 to 0.36 at fast; 880 hold cells (0.42%); shift-workload IR 0.47% and 0.37% at 34.7 mW"
 signoff-07c5ddf,2026-12-23,07c5ddf,whole sign-off,0.051,,0.099,58,0,1619735,"SIGNOFF PASS, 29 checks; IR 0.61% at 143.9 mW; own targets open: utilization 59%, global-route overflow 58, fast-corner memory lead"
 ci-clean-checkout-3,2026-12-23,af8c0d0,eco (CI flow),0.789,0.000,0.110,58,0,1619735,"make ci from a clean checkout with an empty HOME in 18 min 19 s; layout identical to layout-07c5ddf (58 tracks, 0 router violations, 880 hold cells); equivalence and scan shift simulation on the repaired netlist passed, each failing case failed"
-stacks-4,2026-12-23,efeeae2 with four-cut rail via stacks,route,2.241,,0.057,8,0,,"THREADS=7; overflow in the gap at x 1,820 um between rows S1 and S2 macros; setup 1.972 ns at global route"
-stacks-8,2026-12-23,efeeae2 with eight-cut rail via stacks,route,1.786,,,13,0,,"THREADS=7; gap at x 1,820 um and pins of row S2"
-gaps-9.6,2026-12-23,stacks-4 with 9.6 um between the macros of rows S1 and S2,route,1.114,,,8,0,,"THREADS=7; gap at x 1,810 um"
-gaps-14.4,2026-12-23,stacks-4 with 14.4 um between the macros of rows S1 and S2,eco,1.561,,0.113,2,0,1621000,"THREADS=7 and 8, same result; north mouth of the gap at x 1,807 um; ECO 1,398 hold cells (0.66%); kept"
-gaps-14.4-mouths,2026-12-23,gaps-14.4 with clear areas at the gap mouths,route,1.744,,,6,0,,"THREADS=4; overflow moved to other gaps"
-gaps-15.36,2026-12-23,stacks-4 with 15.36 um between the macros of rows S1 and S2,route,1.591,,,47,0,,"THREADS=4; a TopMetal1 column over rows S1 and S2 beside a strap, 35 gcell edges"
-gaps-14.4-rx-centre,2026-12-23,gaps-14.4 with the receive pins of channels 3 to 7 below the centre gap,route,1.087,,,1,0,,"THREADS=7; setup 0.5 ns lower; not kept"
-port-buffers-kept,2026-12-23,e8eee48 with the port buffers kept from placement on,eco,1.562,,0.111,3,0,1628000,"THREADS=5 to route, 7 for the ECO; presetn keeps its buffer; 1,187 hold cells (0.68%); gap at x 1,807 um at both mouths"
+stacks-4,2026-12-23,efeeae2 with four-cut rail via stacks,route,,,,8,0,,"reset recovery slack 2.241 ns after detailed routing and 1.972 ns at global route; THREADS=7; overflow in the gap at x 1,820 um between rows S1 and S2 macros"
+stacks-8,2026-12-23,efeeae2 with eight-cut rail via stacks,route,,,,13,0,,"reset recovery slack 1.786 ns after detailed routing; THREADS=7; gap at x 1,820 um and pins of row S2"
+gaps-9.6,2026-12-23,stacks-4 with 9.6 um between the macros of rows S1 and S2,route,,,,8,0,,"reset recovery slack 1.114 ns after detailed routing; THREADS=7; gap at x 1,810 um"
+gaps-14.4,2026-12-23,stacks-4 with 14.4 um between the macros of rows S1 and S2,eco,0.212,,0.112,2,0,1621000,"reset recovery slack 1.561 ns; THREADS=7 and 8, same result; north mouth of the gap at x 1,807 um; ECO 1,398 hold cells (0.66%); kept"
+gaps-14.4-mouths,2026-12-23,gaps-14.4 with clear areas at the gap mouths,route,,,,6,0,,"reset recovery slack 1.744 ns after detailed routing; THREADS=4; overflow moved to other gaps"
+gaps-15.36,2026-12-23,stacks-4 with 15.36 um between the macros of rows S1 and S2,route,,,,47,0,,"reset recovery slack 1.591 ns after detailed routing; THREADS=4; a TopMetal1 column over rows S1 and S2 beside a strap, 35 gcell edges"
+gaps-14.4-rx-centre,2026-12-23,gaps-14.4 with the receive pins of channels 3 to 7 below the centre gap,route,,,,1,0,,"reset recovery slack 1.087 ns after detailed routing, 0.5 ns lower; THREADS=7; not kept"
+port-buffers-kept,2026-12-23,e8eee48 with the port buffers kept from placement on,eco,0.214,,0.108,3,0,1628000,"reset recovery slack 1.562 ns; THREADS=5 to route, 7 for the ECO; presetn keeps its buffer; 1,187 hold cells (0.68%); gap at x 1,807 um at both mouths"
+eco-aim-0.35,2026-12-23,363201b with the routed repair aiming 0.35 ns,eco,0.359,,0.108,3,0,,"BIST compare into u_mbist.fail at +0.430 ns in the flow's timing; 665 cells added, 166 resized"
+eco-aim-0.40,2026-12-23,363201b with the routed repair aiming 0.4 ns,eco,0.468,,0.108,3,0,,"BIST compare at +0.489 ns in the flow's timing; 666 cells added, 532 resized; kept"
+eco-aim-0.45,2026-12-23,363201b with the routed repair aiming 0.45 ns,eco,,,,3,,,"stopped in its first round at 0.423 ns with -33 ns of TNS under the aim"

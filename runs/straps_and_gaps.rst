@@ -6,8 +6,13 @@ Runs ``stacks-4``, ``stacks-8``, ``gaps-9.6``, ``gaps-14.4``,
 route`` from the synthesized netlist of the frozen RTL, each with the change
 named below, at seven threads (``gaps-14.4`` again at eight, with the same
 result). The overflow is the sum of the congestion report of the global
-route. Setup is the flow's worst slack at the slow corner in the ``func``
-mode, on the global route and after detailed routing.
+route. The slack columns are the worst recovery slack of the reset
+distribution at the slow corner in the ``func`` mode, on the global route and
+after detailed routing. The flow's slack report of that time gave the worst
+path of the first path group, which holds the recovery checks, instead of the
+worst path of all groups; the report now takes the worst over every group.
+The worst setup slack after the ECO stage was 0.212 ns on ``gaps-14.4``, at
+the ECO's aim of 0.2 ns.
 
 The 58 tracks of overflow on the layout of commit 07c5ddf lay in two places.
 Forty gcell edges sat in a column every 108 um (x 108, 216, 324 and on), with
@@ -33,8 +38,8 @@ so the macros of those rows were set 9.6, 14.4 and 15.36 um apart. At
 14.4 um it is 65.3 um.
 
 ==================== ========== ========= ========= ========================================
-Run                  Overflow   Setup GR  Setup DR  Where the overflow is
-                     (tracks)   (ns)      (ns)
+Run                  Overflow   Recovery  Recovery  Where the overflow is
+                     (tracks)   GR (ns)   DR (ns)
 ==================== ========== ========= ========= ========================================
 commit 07c5ddf       58         0.462     0.791     strap edges, gaps of rows S1 and S2
 stacks-4             8          1.972     2.241     gap at x 1,820 um, rows S1 and S2
@@ -53,14 +58,15 @@ macros, beside a strap, with one track of capacity and two nets, over the
 full height of rows S1 and S2 (35 gcell edges). Constraining the receive
 pins of channels 3 to 7 to 300 um below the centre gap
 (``gaps-14.4-rx-centre``) left 1 track, because the placer still put their
-registers east of the clear area of channel A, but it cost 0.5 ns of setup,
-so it was not kept.
+registers east of the clear area of channel A. It took 0.5 ns from the
+reset's recovery slack and brought the change of a pin plan, so it was not
+kept.
 
 The flow keeps ``gaps-14.4``: 2 tracks on 2 gcell edges, both at the north
 mouth of the gap between the macros of channels 4 and 5 in row S2, where
 about 50 wires pass through two gcell columns. The detailed route finishes
-with 0 violations in every run above, and the route's setup slack rose by
-0.77 ns, because wires no longer detour round the stacks. The ECO on
+with 0 violations in every run above, and the reset's recovery slack rose by
+0.77 ns. The ECO on
 ``gaps-14.4`` used 1,398 hold cells (0.66% of the cell area, against 880 and
 0.42% before). The overflow stays open in the pending list with this figure.
 The narrower stacks were not yet checked by the sign-off command's DRC and IR

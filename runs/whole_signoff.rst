@@ -1,10 +1,12 @@
 Whole sign-off runs
 ===================
 
-Runs ``signoff-e8356e2-layout``, ``signoff-141f2a4`` and ``signoff-07c5ddf``:
-``signoff run signoff/lacebark_tce.toml`` with every check, in ``func``,
-``shift`` and ``bist`` at the slow, typical and fast corners. Each took 50 to 60
-minutes at ``-j 6`` to ``-j 12``, most of it in DRC.
+Runs ``signoff-e8356e2-layout``, ``signoff-141f2a4``, ``signoff-07c5ddf``,
+``signoff-e8eee48`` and ``signoff-363201b``: ``signoff run
+signoff/lacebark_tce.toml`` with every check, in ``func``, ``shift`` and
+``bist`` at the slow, typical and fast corners. Each took 50 to 60 minutes at
+``-j 6`` to ``-j 12``, most of it in DRC. The last two ran inside ``make
+signoff`` from a clean checkout of their commit.
 
 
 First whole run
@@ -93,3 +95,33 @@ signoff-e8356e2-layout -0.154     +0.108    12,722 open    36    pass   tap_bist
 signoff-141f2a4        -0.036     +0.100    pass           0     pass   pass           0.61%
 signoff-07c5ddf        +0.051     +0.099    pass           0     pass   pass           0.61%
 ====================== ========== ========= ============== ===== ====== ============== ==========
+
+Runs of make signoff
+--------------------
+
+``signoff-e8eee48`` is the first ``make signoff`` from a clean checkout, on
+commit e8eee48, whose rail via stacks keep to four cuts and whose rows S1 and
+S2 set their macros 14.4 um apart (record "Global routing at the straps and
+the macro gaps"). The flow, the project's checks, the hand-off views and the
+command took 70 minutes at eight threads. DRC passed on the narrower via
+stacks (3,475 s), and so did LVS, gate-level simulation, crossings, IR
+(0.73%, 8.7 mV) and timing at +0.031 ns of setup and +0.112 ns of hold. Two
+checks failed::
+
+    FAIL  electrical   27 of 28 items passed, 558 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: presetn
+    FAIL  record       17 of 18 items passed, 0 s
+            fail wire_length_um: 7.0142e+06, recorded as 7.2111e+06 (within 1.44e+05)
+
+Setup repair in placement had taken out the input buffer of ``presetn``, which
+then met the reset pins of its synchronizer directly. The flow now marks the
+port buffers dont_touch as soon as they are inserted (commit 363201b). The
+wire length fell by 2.7% with the new grid and spacing, beyond the 2% that
+the record check allows against ``runs/signoff.csv``, so ``make signoff`` now
+runs the command with ``--record``.
+
+The worst setup path was again the BIST compare into ``u_mbist.fail``, at
++0.031 ns, which the flow's extraction timed at +0.294 ns. The flow's worst
+setup slack after the ECO was +0.212 ns, on other paths. The slack report of
+the flow then took the first path group, which holds the reset's recovery
+checks, and showed +1.56 ns; it now takes the worst path of every group.
