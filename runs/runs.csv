@@ -40,3 +40,8 @@ port-buffers-kept,2026-12-23,e8eee48 with the port buffers kept from placement o
 eco-aim-0.35,2026-12-23,363201b with the routed repair aiming 0.35 ns,eco,0.359,,0.108,3,0,,"BIST compare into u_mbist.fail at +0.430 ns in the flow's timing; 665 cells added, 166 resized"
 eco-aim-0.40,2026-12-23,363201b with the routed repair aiming 0.4 ns,eco,0.468,,0.108,3,0,,"BIST compare at +0.489 ns in the flow's timing; 666 cells added, 532 resized; kept"
 eco-aim-0.45,2026-12-23,363201b with the routed repair aiming 0.45 ns,eco,,,,3,,,"stopped in its first round at 0.423 ns with -33 ns of TNS under the aim"
+ci-clean-checkout-4,2026-12-23,e8eee48,eco (CI flow),,,,2,0,1621000,"make ci from a clean checkout with an empty HOME at THREADS=7 in 19 min 35 s; eco.def identical to that of signoff-e8eee48 at eight threads"
+signoff-e8eee48,2026-12-23,e8eee48,whole sign-off (make signoff),0.031,,0.112,2,0,1621179,"SIGNOFF FAIL: port_buffers (presetn without its input buffer) and record (wire length 2.7% below the recorded figure); DRC, LVS, gatesim, IR 0.73% passed; 70 min"
+signoff-363201b,2026-12-23,363201b,whole sign-off (make signoff; stopped in DRC),-0.038,,,3,,,"setup -0.038 ns on the BIST compare into u_mbist.fail (flow +0.320 ns); port_buffers and every other check up to routing passed"
+ci-clean-checkout-5,2026-12-23,4424baa,eco (CI flow),0.468,,0.108,3,0,,"make ci from a clean checkout with an empty HOME at THREADS=7 in 19 min 18 s, exit 0; eco.def identical to that of signoff-4424baa at eight threads"
+signoff-4424baa,2026-12-23,4424baa,whole sign-off (make signoff),0.180,,0.108,3,0,1629785,"SIGNOFF PASS, 28 checks (lock not applicable in the clean checkout; passes in the working repository); IR 0.72% at 144.3 mW; shift IR 0.435% and 0.382% at 34.85 mW; 65 min; own targets open: utilization 59.2%, global-route overflow 3, fast-corner memory lead"

@@ -125,3 +125,59 @@ The worst setup path was again the BIST compare into ``u_mbist.fail``, at
 setup slack after the ECO was +0.212 ns, on other paths. The slack report of
 the flow then took the first path group, which holds the reset's recovery
 checks, and showed +1.56 ns; it now takes the worst path of every group.
+
+``signoff-363201b`` ran ``make signoff`` on the commit that keeps the port
+buffers. ``port_buffers`` and the rest of the electrical check passed, and so
+did every check up to routing, but setup failed by 0.038 ns on the same
+compare path::
+
+    fail setup/func/slow_1p08V_125C: -0.037711 ns (at least 0),
+         u_mem.u_bank[0].u_ram.dout_q[2]$_DFF_P_/Q to u_mbist.fail$_DFFE_PN0P_/D;
+         1 of 21925 endpoints miss, by 0.03771 ns in all
+
+The flow timed that path at +0.320 ns. Its first stage is the read-data
+register of bank 0 (``sg13g2_sdfrbpq_1``), which drives 207 fF at a slew of
+1.30 ns, and each later stage drives long wires from small cells, so the 12%
+of extra capacitance at sign-off's slow corner costs far more there than the
+0.2 ns that the routed repair kept in hand. The run was stopped during DRC.
+The routed repair now aims 0.4 ns (commit 4424baa). On the same routed
+database that gave +0.468 ns of worst setup slack in the flow and +0.489 ns on
+the compare path (runs ``eco-aim-0.35``, ``eco-aim-0.40`` and
+``eco-aim-0.45``; 0.45 ns was not reached in the first round).
+
+``signoff-4424baa`` is ``make signoff`` from a clean checkout of commit
+4424baa. The flow, the project's checks and their failing cases, the
+shift-workload IR check, the hand-off views and the command took 65 minutes
+in all at eight threads. It gave SIGNOFF PASS::
+
+    PASS  slack        60 of 60 items passed, 328 s
+    PASS  electrical   28 of 28 items passed, 326 s
+    PASS  lvs          10 of 10 items passed, 910 s
+    PASS  gatesim      24 of 24 items passed, 1301 s
+    PASS  ir           2 of 2 items passed, 1321 s
+    PASS  drc          3 of 3 items passed, 3172 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lacebark_tce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.180 ns in ``func`` and ``bist`` and +1.261 ns in ``shift``
+at the slow corner, hold +0.108 ns at the fast corner in every mode, IR drop
+0.72% (8.6 mV) at 144.3 mW in the workload window, and the layout holds
+1,629,785 um2 of cells (59.2%). The lock comparison was not applicable,
+because the clean checkout had no locked copy beside it. In the working
+repository ``signoff run signoff/lacebark_tce.toml --only lock`` passes (2 of
+2 items). The project's own targets for utilization, global-route overflow
+(3 tracks) and the fast-corner memory lead stay open in ``signoff/pending``,
+so the design is not signed off. Continuous integration on the same commit
+(``.ci/run`` from a clean checkout with an empty HOME, at seven threads) passed
+in 19 minutes and built an ECO database identical to this run's.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-e8eee48        +0.031     +0.112    pass           0     pass   pass           0.73%
+signoff-363201b        -0.038     not read  pass           --    --     --             --
+signoff-4424baa        +0.180     +0.108    pass           0     pass   pass           0.72%
+====================== ========== ========= ============== ===== ====== ============== ==========
+
+In ``signoff-363201b`` the run was stopped during DRC, so LVS, gate-level
+simulation and IR (marked --) were not read.
