@@ -45,3 +45,4 @@ signoff-e8eee48,2026-12-23,e8eee48,whole sign-off (make signoff),0.031,,0.112,2,
 signoff-363201b,2026-12-23,363201b,whole sign-off (make signoff; stopped in DRC),-0.038,,,3,,,"setup -0.038 ns on the BIST compare into u_mbist.fail (flow +0.320 ns); port_buffers and every other check up to routing passed"
 ci-clean-checkout-5,2026-12-23,4424baa,eco (CI flow),0.468,,0.108,3,0,,"make ci from a clean checkout with an empty HOME at THREADS=7 in 19 min 18 s, exit 0; eco.def identical to that of signoff-4424baa at eight threads"
 signoff-4424baa,2026-12-23,4424baa,whole sign-off (make signoff),0.180,,0.108,3,0,1629785,"SIGNOFF PASS, 28 checks (lock not applicable in the clean checkout; passes in the working repository); IR 0.72% at 144.3 mW; shift IR 0.435% and 0.382% at 34.85 mW; 65 min; own targets open: utilization 59.2%, global-route overflow 3, fast-corner memory lead"
+ci-clean-checkout-6,2026-12-23,ecbd0a5,eco (CI flow),0.468,,0.108,3,0,,"make ci from a clean checkout with an empty HOME at the default eight threads in 17 min 8 s, exit 0; eco.def identical to that of signoff-4424baa"
