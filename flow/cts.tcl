@@ -63,11 +63,14 @@ set early_fast 0.4
 
 # The register tree under a group gate is about 1.2 ns deep at the slow
 # corner, too shallow for the memories to lead their registers by 1 ns and
-# keep 0.4 ns at the fast corner. Put a delay cell and a strong buffer
-# between each gate and its register tree, and feed the memory branches from
-# strong buffers of their own on the gate's output, so that their wires load
-# no register path.
-set tree_delay sg13g2_dlygate4sd2_1
+# keep 0.4 ns at the fast corner. Put a chain of small buffers and a strong
+# buffer between each gate and its register tree, and feed the memory
+# branches from strong buffers of their own on the gate's output, so that
+# their wires load no register path. Lightly loaded small buffers keep about
+# half of their slow-corner delay at the fast corner, a delay cell only 0.37
+# of it, and the lead at the fast corner is what that part keeps.
+set tree_stage sg13g2_buf_1
+set tree_stages 4
 proc move_loads {from to} {
     foreach iterm [$from getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -99,27 +102,39 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $group_gates] group clock gates after the tree is built"
 
-# Delay cell and driver under each gate
+# Delay chain and driver under each gate
+proc add_stage {copy} {
+    global block tree_stage
+    set driver [$block findInst group_clock_driver_$copy]
+    set input [[$driver findITerm A] getNet]
+    set stage 0
+    while {[$block findInst group_clock_delay_${copy}_$stage] ne "NULL"} { incr stage }
+    set box [$driver getBBox]
+    set inst [clock_cell group_clock_delay_${copy}_$stage $tree_stage [$box xMin] [$box yMin]]
+    set net [clock_net group_clock_delay_net_${copy}_$stage]
+    [$driver findITerm A] disconnect
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    [$driver findITerm A] connect $net
+}
 set copy 0
 foreach entry $group_gates {
     lassign $entry group gate
     set gated [[$gate findITerm GCLK] getNet]
     set x [[$gate getBBox] xMin]
     set y [[$gate getBBox] yMin]
-    set delay_net [clock_net group_clock_delay_net_$copy]
     set tree_net [clock_net group_clock_tree_net_$copy]
     move_loads $gated $tree_net
-    set delay [clock_cell group_clock_delay_$copy $tree_delay $x $y]
-    [$delay findITerm A] connect $gated
-    [$delay findITerm X] connect $delay_net
     set driver [clock_cell group_clock_driver_$copy sg13g2_buf_16 $x $y]
-    [$driver findITerm A] connect $delay_net
+    [$driver findITerm A] connect $gated
     [$driver findITerm X] connect $tree_net
+    for {set stage 0} {$stage < $tree_stages} {incr stage} { add_stage $copy }
     incr copy
 }
+detailed_placement
 
 # Even out the groups: a group whose registers see the edge more than
-# 0.1 ns before the latest group's gets a slower delay cell
+# 0.1 ns before the latest group's gets another stage
 proc group_arrival {net} {
     set times {}
     set nets [list $net]
@@ -138,7 +153,6 @@ proc group_arrival {net} {
     }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
-set delays {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
     set means {}
@@ -149,14 +163,13 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "cts: group register arrivals [lmap mean $means { format %.3f $mean }] ns at the slow corner"
     set changed 0
     for {set index 0} {$index < $copy} {incr index} {
-        set delay [$block findInst group_clock_delay_$index]
-        set speed [lsearch $delays [[$delay getMaster] getName]]
-        if {$latest - [lindex $means $index] > 0.1 && $speed < [llength $delays] - 1} {
-            $delay swapMaster [$db findMaster [lindex $delays $speed+1]]
+        if {$latest - [lindex $means $index] > 0.1} {
+            add_stage $index
             incr changed
         }
     }
     if {!$changed} break
+    detailed_placement
 }
 
 # Memory roots on the output of each group's original gate, seven memory
@@ -233,7 +246,7 @@ proc ancestors {register} {
         if {$driver eq ""} break
         set master [[[$driver getInst] getMaster] getName]
         if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} break
-        if {!$phase && ![string match sg13g2_dlygate* $master]} {
+        if {!$phase && ![string match sg13g2_dlygate* $master] && ![string match group_clock_delay_* [[$driver getInst] getName]]} {
             set time [arrival [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] slow]
             set loads [expr {[llength [$net getITerms]] - 1}]
             lappend nets [list $net $time $loads]
@@ -244,6 +257,50 @@ proc ancestors {register} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return $nets
+}
+
+# Repeaters on a memory branch, about one every 250 um from the driver of the
+# tapped net to the memory's own buffer. An unbuffered branch of a
+# millimetre keeps some 0.2 ns of wire delay at both corners, while the cells
+# of the register tree lose nearly 60% of theirs at the fast corner, so the
+# wire took most of the fast-corner lead. Cell delay in the branch scales
+# with the corner as the register tree does.
+set repeater_pitch 250.0
+set repeaters [dict create]
+proc hang_branch {macro buffer net drop} {
+    global block repeaters repeater_pitch
+    if {[dict exists $repeaters $macro]} {
+        foreach {inst wire} [dict get $repeaters $macro] {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $wire
+        }
+    }
+    set driver [[clock_driver $net] getInst]
+    set from [$driver getBBox]
+    set to [$buffer getBBox]
+    set x0 [$from xMin]
+    set y0 [$from yMin]
+    set x1 [$to xMin]
+    set y1 [$to yMin]
+    set length [expr {abs([microns [expr {$x1 - $x0}]]) + abs([microns [expr {$y1 - $y0}]])}]
+    set count [expr {max(int($length / $repeater_pitch) - $drop, 0)}]
+    set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]
+    set source $net
+    set chain {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}]
+        set y [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+        set inst [clock_cell memory_clock_repeater_${name}_$index sg13g2_buf_8 $x $y]
+        set wire [clock_net memory_clock_repeater_net_${name}_$index]
+        [$inst findITerm A] connect $source
+        [$inst findITerm X] connect $wire
+        lappend chain $inst $wire
+        set source $wire
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    dict set repeaters $macro $chain
+    return $count
 }
 
 # Hang each memory on a buffer of its own, fed from its memory root or from
@@ -279,50 +336,58 @@ dict for {macro group} $memory_group {
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] memory_clock_buffer_$name]
     $buffer setLocation [$pin_box xMin] [$pin_box yMin]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [lindex $path $level 0]
     set branch [odb::dbNet_create $block memory_clock_net_$name]
     [$buffer findITerm X] connect $branch
     foreach pin {A_CLK A_BIST_CLK} {
         [$macro findITerm $pin] connect $branch
     }
-    dict set chosen $macro [list $buffer $path $level]
+    hang_branch $macro $buffer [lindex $path $level 0] 0
+    dict set chosen $macro [list $buffer $path $level 0]
 }
 detailed_placement
 estimate_parasitics -placement
 
 # Where a memory still sees its edge outside the window, trim its branch: a
-# slower or faster buffer first, then a net one level down or up the tree.
-# The steps are coarser than the window, so a branch that comes back to a
-# setting it has had takes the best one it has seen and stays there.
+# slower or faster buffer first, then a net one level down or up the tree,
+# and last a repeater more or fewer. A repeater fewer also serves a branch
+# that meets the slow window low and misses the fast bound, since it raises
+# the lead at both corners. The steps are coarser than the window,
+# so a branch that comes back to a setting it has had takes the best one it
+# has seen and stays there.
 set speeds {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
-# In this kit the fast corner sees about 0.3 to 0.4 of the slow corner's
-# lead, so both limits can seldom hold. The slow window counts first.
+# Even with repeaters the fast corner sees only about 0.4 of the slow
+# corner's lead, so both limits hold only near the top of the slow window.
+# The slow window counts first.
 proc window_miss {early early_at_fast} {
     global early_low early_high early_fast
     expr {10 * (max($early_low - $early, 0) + max($early - $early_high, 0)) + max($early_fast - $early_at_fast, 0)}
 }
 set seen [dict create]
 set settled [dict create]
-for {set round 1} {$round <= 12} {incr round} {
+for {set round 1} {$round <= 16} {incr round} {
     set moved 0
     dict for {macro branch} $chosen {
         if {[dict exists $settled $macro]} continue
-        lassign $branch buffer path level
+        lassign $branch buffer path level drop
         set name [string map {\\ {}} [$macro getName]]
         set early [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}]
         set early_at_fast [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]
         set speed [lsearch $speeds [[$buffer getMaster] getName]]
         set miss [window_miss $early $early_at_fast]
-        dict set seen $macro [list $level $speed] $miss
+        dict set seen $macro [list $level $speed $drop] $miss
         if {$miss == 0} {
             dict set settled $macro 1
             continue
         }
         set last [expr {[llength $path] - 1}]
+        set count [expr {[llength [dict get $repeaters $macro]] / 2}]
         set next_level $level
         set next_speed $speed
+        set next_drop $drop
         if {$early > $early_high} {
-            if {($early - $early_high < 0.15 || $level == 0) && $speed < [llength $speeds] - 1} {
+            if {$drop > 0 && $early - $early_high > 0.08} {
+                incr next_drop -1
+            } elseif {($early - $early_high < 0.15 || $level == 0) && $speed < [llength $speeds] - 1} {
                 incr next_speed
             } elseif {$level > 0} {
                 incr next_level -1
@@ -331,24 +396,26 @@ for {set round 1} {$round <= 12} {incr round} {
             incr next_speed -1
         } elseif {$level < $last} {
             incr next_level
+        } elseif {$count > 0 && $early < $early_high - 0.1} {
+            incr next_drop
         }
-        if {[dict exists $seen $macro [list $next_level $next_speed]] || ($next_level == $level && $next_speed == $speed)} {
+        set next [list $next_level $next_speed $next_drop]
+        if {[dict exists $seen $macro $next] || $next eq [list $level $speed $drop]} {
             set best ""
             dict for {setting value} [dict get $seen $macro] {
                 if {$best eq "" || $value < [lindex $best 1]} { set best [list $setting $value] }
             }
-            lassign [lindex $best 0] next_level next_speed
+            lassign [lindex $best 0] next_level next_speed next_drop
             dict set settled $macro 1
         }
         if {$next_speed != $speed} {
             $buffer swapMaster [$db findMaster [lindex $speeds $next_speed]]
         }
-        if {$next_level != $level} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [lindex $path $next_level 0]
+        if {$next_level != $level || $next_drop != $drop} {
+            hang_branch $macro $buffer [lindex $path $next_level 0] $next_drop
         }
-        dict set chosen $macro [list $buffer $path $next_level]
-        if {$next_level != $level || $next_speed != $speed} { incr moved }
+        dict set chosen $macro [list $buffer $path $next_level $next_drop]
+        if {[list $next_level $next_speed $next_drop] ne [list $level $speed $drop]} { incr moved }
     }
     puts "cts: round $round trimmed $moved memory clock branches, [dict size $settled] of [dict size $chosen] settled"
     if {!$moved} break
@@ -358,10 +425,10 @@ for {set round 1} {$round <= 12} {incr round} {
 
 # Report where each branch ended
 dict for {macro branch} $chosen {
-    lassign $branch buffer path level
+    lassign $branch buffer path level drop
     set name [string map {\\ {}} [$macro getName]]
-    puts [format "cts: %s on level %d of %d through %s, %.3f ns early at slow, %.3f at fast" $name $level \
-        [expr {[llength $path] - 1}] [[$buffer getMaster] getName] \
+    puts [format "cts: %s on level %d of %d through %d repeaters and %s, %.3f ns early at slow, %.3f at fast" $name $level \
+        [expr {[llength $path] - 1}] [expr {[llength [dict get $repeaters $macro]] / 2}] [[$buffer getMaster] getName] \
         [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}] \
         [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]]
 }
