@@ -131,7 +131,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - Receive pins land in channel A. The outline comes from the placed area
        with scan flip-flops, and the core is at least 2,560 um wide.
      - floorplan check, run record "Five-row floorplan at 63% utilization"
-     - receive pins pass; open: at 63% the placed area gives 2,544 um, so the core stays 2,622 um at 59.2%
+     - receive pins pass; open: at 63% the placed area gives 2,543 um, so the core stays 2,622 um at 59.2%
    * - R13
      - A memory clock 0.4 to 0.7 ns early failed input hold on 3,300 pins at
        the slow corner, about 3% of cell area in delay cells.
@@ -139,7 +139,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The memory clock is 0.8 to 1.0 ns early at the slow corner and at
        least 0.4 ns early at the fast corner.
      - clock arrival report at both corners, hold-buffer area against 2%
-     - hold budget passes (0.68%); open: 16 of 22 in the slow window, 0.21 to 0.40 ns at fast
+     - hold budget passes (0.79%); open: 20 of 22 in the slow window, 0.30 to 0.44 ns at fast
    * - R14
      - The IR limit was restated against the run's mean power, about 70% of
        the named condition.

@@ -791,11 +791,12 @@ launching flip-flop). A tree level's delay at the fast corner was taken as
 roughly half its delay at the slow corner, so the 0.4 ns needed at the fast
 corner set the lower limit of 0.8 ns at the slow corner. Both limits are
 checked, since neither corner implies the other. In the layout the fast
-corner sees only 0.25 to 0.42 of the slow corner's lead, because the memory
-branch carries long wires, whose delay changes little between the corners,
-while the register tree's lead is cell delay. Where the slow window is met,
-the fast corner therefore sees 0.2 to 0.35 ns, and the remaining hold at the
-memory inputs is repaired with delay cells within the budget. The early edge also adds to
+corner sees only 0.37 to 0.43 of the slow corner's lead, which is what the
+kit's cells keep between the two corners with the timing derates, so 0.4 ns
+at the fast corner needs about 1 ns at the slow corner. Where the slow
+window is met, the fast corner therefore sees 0.3 to 0.44 ns, and the
+remaining hold at the memory inputs is repaired with delay cells within the
+budget. The early edge also adds to
 the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack
 on the paths into the macros. Without the early clock, the 3,300 input pins
 of the 22 macros (150 each, counting both ports) would need hold buffers far
@@ -864,8 +865,8 @@ script finds every macro and pin by query.
 
 The die is 2,702.4 by 1,803.1 um with a core of 2,622.7 by 1,750.1 um, sized
 at 63% utilization from the plan's 1.8 mm2 of cells. The final layout holds
-1.62 mm2 of cells, with the scan flip-flops, the clock tree and the repairs
-in, so the same outline gives 59%. At 63% that area gives a core 2,539 um
+1.63 mm2 of cells, with the scan flip-flops, the clock tree and the repairs
+in, so the same outline gives 59%. At 63% that area gives a core 2,543 um
 wide, and two rows of six macros with their spacing and the 60 um centre gap
 need 2,617 um. Floorplans with five macro rows at that size were tried and
 overflowed global routing by 1,699 tracks and more, because the correlation
@@ -906,13 +907,18 @@ Clock
 
 The clock enters at the centre of the north edge. A balanced trunk feeds the
 four group gates, each placed at the centre of its registers, and each gate
-feeds a tree over its slice. Below each gate a delay cell and a strong buffer
-drive the register tree, which deepens it by about 0.45 ns at the slow
-corner, so that the memories can lead their registers by 1 ns. The memory
-clocks branch from strong buffers of their own on the gate's output (at most
-seven memories on each, for the kit's fanout limit of 8), or from a level of
-the register tree, through one buffer beside each macro whose size and tap
-are trimmed to the window of section "Memories". The four registers on the
+feeds a tree over its slice. Below each gate a chain of four small buffers
+and a strong buffer drive the register tree, which deepens it by about
+0.5 ns at the slow corner, so that the memories can lead their registers by
+1 ns. A group whose registers see the edge early gets a longer chain. The
+memory clocks branch from strong buffers of their own on the gate's output
+(at most seven memories on each, for the kit's fanout limit of 8), or from a
+level of the register tree. Each branch has a repeater about every 250 um
+and one buffer beside its macro. An unbuffered branch of a millimetre keeps
+most of its wire delay at the fast corner, where the register tree's cells
+lose more than half of theirs, so the repeaters keep the fast-corner lead.
+The tap, the buffer's size and the number of repeaters are trimmed to the
+window of section "Memories". The four registers on the
 ungated clock (the phase counter and the reset synchronizer) get a delay cell
 of their own to stay in step with the gated registers.
 

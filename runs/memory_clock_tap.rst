@@ -89,3 +89,54 @@ does. The trim therefore ranks the slow window first and takes the best fast
 lead within it. The fast-corner bound of R13 stays open: hold at the memory
 inputs is repaired within the budget (0.18% of the cell area in hold cells),
 which is what the bound protects.
+
+Repeaters on the memory branches
+--------------------------------
+
+Runs ``cts-repeaters-1`` to ``cts-repeaters-4`` (``make cts`` on the layout
+of commit 64a3773, which the new machine rebuilt with the figures of run
+``signoff-4424baa``). A trace of the clock path of bank 12 at both corners
+showed where the fast-corner lead went. The memory branch took 0.211 ns at
+the slow corner and 0.178 ns at the fast corner on the millimetre of wire
+from its memory root to the buffer beside the macro, while every cell of the
+register tree kept only 0.34 to 0.44 of its slow-corner delay::
+
+    memory_clock_root_0_0/X                          slow 0.769 fast 0.320
+    memory_clock_buffer_u_mem_u_bank_12__.../A       slow 0.980 fast 0.498
+    group_clock_delay_0/A (sg13g2_dlygate4sd2_1)     slow 0.581 fast 0.255
+    group_clock_delay_0/X                            slow 1.008 fast 0.411
+
+The flow now places a ``sg13g2_buf_8`` repeater about every 250 um along
+each memory branch, so that its delay is cell delay, and the trim may take
+repeaters out again where the slow-corner lead falls short. The delay cell
+under each group gate, which kept only 0.37 of its delay, is replaced by a
+chain of four ``sg13g2_buf_1``, and a group that is early gets one more.
+
+=================== ============== ============ =============== ============
+Run                 Change         Slow window  Early at fast   Hold cells
+                                   (0.8-1.0 ns) (ns)            after tree
+=================== ============== ============ =============== ============
+rebuild of 64a3773  none           16 of 22     0.21 to 0.40    519 (0.37%)
+cts-repeaters-1     repeaters      8 of 22      0.08 to 0.42    297 (0.24%)
+cts-repeaters-2     and the trim   19 of 22     0.28 to 0.42    243 (0.20%)
+                    takes some out
+cts-repeaters-3     and the chain  17 of 22     0.29 to 0.44    255 (0.22%)
+                    under the gate
+cts-repeaters-4     and a repeater 20 of 22     0.30 to 0.44    255 (0.22%)
+                    fewer where
+                    fast is short
+=================== ============== ============ =============== ============
+
+In ``cts-repeaters-1`` the branches to the farthest macros carried up to
+eight repeaters and led by as little as 0.15 ns at the slow corner. With
+repeaters counted as a trim step (``cts-repeaters-2``) the slow window held
+for 19 memories. Run ``cts-repeaters-4`` is the committed one (commit
+ccdab1d). Its figures are those of the tree before the routed repair, from
+the stage's own clock report.
+
+The fast-corner bound still holds for only three memories. With repeaters
+the fast corner keeps 0.37 to 0.43 of the slow corner's lead, which is about
+what any cell of the kit keeps between these corners with the 5% timing
+derates (a lightly loaded ``sg13g2_buf_1`` in the chain kept 0.37), so
+0.4 ns at the fast corner needs 0.95 to 1.05 ns at the slow corner, at or
+past the top of the window. The bound stays open in ``signoff/pending``.

@@ -46,3 +46,13 @@ signoff-363201b,2026-12-23,363201b,whole sign-off (make signoff; stopped in DRC)
 ci-clean-checkout-5,2026-12-23,4424baa,eco (CI flow),0.468,,0.108,3,0,,"make ci from a clean checkout with an empty HOME at THREADS=7 in 19 min 18 s, exit 0; eco.def identical to that of signoff-4424baa at eight threads"
 signoff-4424baa,2026-12-23,4424baa,whole sign-off (make signoff),0.180,,0.108,3,0,1629785,"SIGNOFF PASS, 28 checks (lock not applicable in the clean checkout; passes in the working repository); IR 0.72% at 144.3 mW; shift IR 0.435% and 0.382% at 34.85 mW; 65 min; own targets open: utilization 59.2%, global-route overflow 3, fast-corner memory lead"
 ci-clean-checkout-6,2026-12-23,ecbd0a5,eco (CI flow),0.468,,0.108,3,0,,"make ci from a clean checkout with an empty HOME at the default eight threads in 17 min 8 s, exit 0; eco.def identical to that of signoff-4424baa"
+rebuild-64a3773,2026-12-23,64a3773 on a new machine,eco,0.468,0.000,0.108,3,0,,"make eco from the sources at THREADS=8; same slack, overflow and memory clock figures as signoff-4424baa"
+cts-repeaters-1,2026-12-23,64a3773 with repeaters every 250 um on the memory clock branches,cts,,,,,,,"8 of 22 memories in the slow window (0.15 to 0.95 ns), 0.08 to 0.42 ns at fast; up to eight repeaters on the farthest branches; 297 hold cells after the tree"
+cts-repeaters-2,2026-12-23,cts-repeaters-1 with the repeater count as a trim step,cts,,,,,,,"19 of 22 in the slow window (0.77 to 0.95 ns), 0.28 to 0.42 ns at fast; 243 hold cells"
+cts-repeaters-3,2026-12-23,cts-repeaters-2 with four sg13g2_buf_1 in place of the delay cell under each gate,cts,,,,,,,"17 of 22 in the slow window (0.78 to 1.02 ns), 0.29 to 0.44 ns at fast; 255 hold cells"
+cts-repeaters-4,2026-12-23,cts-repeaters-3 with a repeater fewer where the fast corner is short (commit ccdab1d),eco,0.409,0.000,0.108,6,0,1626000,"20 of 22 in the slow window (0.80 to 1.03 ns), 0.30 to 0.44 ns at fast, bank 3 meets both; 1,205 hold cells (0.79%); overflow in the inner gaps of rows S1 and S2; kept"
+gaps-9.6-19.2,2026-12-23,ccdab1d with gaps of 9.6 19.2 19.2 9.6 um in rows S1 and S2,eco,0.333,0.000,0.109,4,0,,"THREADS=7; 21 of 22 in the slow window, 0.31 to 0.39 ns at fast; inner gaps and one edge in channel B; not kept"
+gaps-12-16.8,2026-12-23,ccdab1d with gaps of 12 16.8 16.8 12 um in rows S1 and S2,eco,0.419,0.000,0.111,4,0,,"THREADS=7; 16 of 22 in the slow window, 0.28 to 0.42 ns at fast; inner and outer east gaps; not kept"
+handoff-drivers,2026-12-23,ccdab1d,handoff,,,,,,,"fast-corner timing model written with and without the constraints' port drivers: the two files are identical"
+signoff-ccdab1d,2026-12-23,ccdab1d,whole sign-off (make signoff),0.382,,0.108,6,0,1626356,"SIGNOFF PASS, 28 checks (lock not applicable in the clean checkout); shift setup +0.704 ns; IR 0.73% at 145.2 mW; shift IR 0.434% and 0.389% at 34.91 mW; 70 min beside a CI run; own targets open: utilization 59.2%, global-route overflow 6, memory clock window"
+ci-clean-checkout-7,2026-12-23,ccdab1d,eco (CI flow),0.409,,0.108,6,0,1626000,"make ci from a clean checkout with an empty HOME at THREADS=6 in 21 min 21 s beside signoff-ccdab1d, no make error; eco.def identical to the working build at eight threads"

@@ -72,3 +72,31 @@ with 0 violations in every run above, and the reset's recovery slack rose by
 The narrower stacks were not yet checked by the sign-off command's DRC and IR
 analysis when this record was written; the whole sign-off of the layout is in
 record "Whole sign-off runs".
+
+Gaps after the memory branch repeaters
+--------------------------------------
+
+The repeaters and buffer chains of commit ccdab1d (record "Memory clock
+taps") moved the placement slightly, and global routing then overflowed by
+6 tracks on 5 gcell edges, against 3 before. Every edge lies in the 14.4 um
+gaps next to the centre gap of rows S1 and S2 (x 887 um and x 1,800 um), in
+the gcell row below the north mouth (y 345.6 to 352.8 um) or at the south
+mouth, where the macros' pins of row S2 take part of the tracks. The nets
+are the receive data registers of channel A on their way to channel B.
+
+Two runs gave the two inner gaps more width and the outer ones less, with
+the same total width:
+
+================ ===================== ========== ==================================
+Run              Gaps west to east     Overflow   Where
+                 (um)
+================ ===================== ========== ==================================
+ccdab1d          14.4 14.4 14.4 14.4   6 on 5     inner gaps, both mouths
+gaps-9.6-19.2    9.6 19.2 19.2 9.6     4 on 4     inner gaps, and one edge in channel B
+gaps-12-16.8     12.0 16.8 16.8 12.0   4 on 4     inner east gap, outer east gap
+================ ===================== ========== ==================================
+
+Neither cleared the gaps, and in ``gaps-12-16.8`` only 16 memories met the
+slow clock window, so the spacing stays at 14.4 um. The detailed route of
+commit ccdab1d has no violations. The overflow stays open in
+``signoff/pending``.

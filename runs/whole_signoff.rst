@@ -181,3 +181,33 @@ signoff-4424baa        +0.180     +0.108    pass           0     pass   pass    
 
 In ``signoff-363201b`` the run was stopped during DRC, so LVS, gate-level
 simulation and IR (marked --) were not read.
+
+``signoff-ccdab1d`` is ``make signoff`` from a clean checkout of commit
+ccdab1d, which adds repeaters to the memory clock branches and a buffer
+chain under each group gate (record "Memory clock taps"). It took 70 minutes
+at eight threads, while continuous integration of the same commit ran beside
+it at six threads, and gave SIGNOFF PASS::
+
+    PASS  slack        60 of 60 items passed, 376 s
+    PASS  electrical   28 of 28 items passed, 374 s
+    PASS  lvs          10 of 10 items passed, 915 s
+    PASS  gatesim      24 of 24 items passed, 1113 s
+    PASS  ir           2 of 2 items passed, 1137 s
+    PASS  drc          3 of 3 items passed, 3396 s
+    SIGNOFF PASS lacebark_tce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack rose to +0.382 ns in ``func`` and ``bist`` and is +0.704 ns in
+``shift`` at the slow corner. Hold is +0.108 ns at the fast corner in every
+mode. IR drop is 0.73% (8.7 mV) on VDD and 0.70% on VSS at 145.2 mW in the
+workload window, and the shift workload gives 0.434% and 0.389% at
+34.91 mW. The layout holds 1,626,356 um2 of cells (59.2%), with 1,205 hold
+cells (0.79%). Continuous integration (``.ci/run`` from a clean checkout with
+an empty HOME) passed in 21 minutes and built an ECO database identical to
+the working build's at eight threads. Utilization, global-route overflow
+(now 6 tracks) and the memory clock window stay open in ``signoff/pending``.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-ccdab1d        +0.382     +0.108    pass           0     pass   pass           0.73%
+====================== ========== ========= ============== ===== ====== ============== ==========
