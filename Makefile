@@ -49,7 +49,7 @@ ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/modes.tcl flow/router_che
 FINAL_KEY := $(call key,flow/setup.tcl flow/final.tcl flow/write_chains.tcl flow/router_check.tcl tools/router.tcl,$(ECO_KEY))
 GDS_KEY := $(call key,flow/merge_gds.py,$(FINAL_KEY))
 
-.PHONY: synth floorplan place scan cts route eco final gds picture check-floorplan check-layout \
+.PHONY: synth floorplan place scan cts route eco final gds clock-final test-clock-final picture check-floorplan check-layout \
     test-floorplan test-layout test-scan early ci-flow clean-flow
 
 synth: $(BUILD)/synth/done.$(SYNTH_KEY)
@@ -121,6 +121,26 @@ $(BUILD)/final/gds.$(GDS_KEY): | $(BUILD)/final/done.$(FINAL_KEY)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).png \
 	    2>&1 | tee $(BUILD)/final/gds.log
 	touch $@
+
+# Memory clock lead at both corners on the final layout, extracted
+CLOCK_FINAL_KEY := $(call key,flow/setup.tcl flow/modes.tcl flow/report_clock.tcl flow/clock_final.tcl signoff/pending $(CONSTRAINTS),$(FINAL_KEY))
+$(BUILD)/final/clock.$(CLOCK_FINAL_KEY): | $(BUILD)/final/done.$(FINAL_KEY)
+	rm -f $(@D)/clock.*
+	FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_OUTPUT=$(@D) $(PNR) flow/clock_final.tcl 2>&1 | tee $(@D)/clock_final.log
+	touch $@
+clock-final: $(BUILD)/final/clock.$(CLOCK_FINAL_KEY)
+	@cat $(BUILD)/final/clock_final.rpt
+
+# The same report against a pending list without the window must fail
+test-clock-final: clock-final
+	rm -rf $(BUILD)/final/clock_test && mkdir -p $(BUILD)/final/clock_test
+	grep -v '^memory_clock_lead' signoff/pending > $(BUILD)/final/clock_test/pending
+	if CLOCK_PENDING=$(BUILD)/final/clock_test/pending FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_OUTPUT=$(BUILD)/final/clock_test \
+	    $(PNR) flow/clock_final.tcl > $(BUILD)/final/clock_test/clock_final.log 2>&1; then \
+	    tail -3 $(BUILD)/final/clock_test/clock_final.log; echo "test-clock-final: FAIL, the report passed without the pending row"; exit 1; \
+	fi
+	grep -F "memory_clock_lead is not in" $(BUILD)/final/clock_test/clock_final.log
+	@echo "test-clock-final: the report without the pending row fails, as it must"
 
 # Picture of the placed layout
 picture: place

@@ -55,6 +55,6 @@ test-four-state:
 # Whole sign-off: every stage to GDS, the project's own checks, then the command
 .PHONY: signoff
 signoff:
-	$(MAKE) gds check-layout four-state test-four-state equiv test-equiv scan-sim test-scan-sim \
+	$(MAKE) gds check-layout clock-final test-clock-final four-state test-four-state equiv test-equiv scan-sim test-scan-sim \
 	    shift-ir test-shift-ir handoff test-handoff ROUTE_OVERFLOW_TRIAL=1
 	signoff run signoff/$(DESIGN).toml --record -j $(THREADS)

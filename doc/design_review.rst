@@ -139,7 +139,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The memory clock is 0.8 to 1.0 ns early at the slow corner and at
        least 0.4 ns early at the fast corner.
      - clock arrival report at both corners, hold-buffer area against 2%
-     - hold budget passes (0.79%); open: 20 of 22 in the slow window, 0.30 to 0.44 ns at fast
+     - hold budget passes (0.79%); open: 19 of 22 in the slow window, 0.32 to 0.39 ns at fast (final layout)
    * - R14
      - The IR limit was restated against the run's mean power, about 70% of
        the named condition.

@@ -794,7 +794,8 @@ checked, since neither corner implies the other. In the layout the fast
 corner sees only 0.37 to 0.43 of the slow corner's lead, which is what the
 kit's cells keep between the two corners with the timing derates, so 0.4 ns
 at the fast corner needs about 1 ns at the slow corner. Where the slow
-window is met, the fast corner therefore sees 0.3 to 0.44 ns, and the
+window is met, the fast corner therefore sees 0.3 to 0.44 ns in the clock
+tree stage's estimate and 0.32 to 0.39 ns on the routed layout, and the
 remaining hold at the memory inputs is repaired with delay cells within the
 budget. The early edge also adds to
 the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack

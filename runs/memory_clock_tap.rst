@@ -134,7 +134,13 @@ for 19 memories. Run ``cts-repeaters-4`` is the committed one (commit
 ccdab1d). Its figures are those of the tree before the routed repair, from
 the stage's own clock report.
 
-The fast-corner bound still holds for only three memories. With repeaters
+On the final layout of commit ccdab1d, with the wires extracted
+(``make clock-final``, run ``clock-final-ccdab1d``), 19 memories lie in the
+slow window (0.79 to 1.07 ns) and the fast corner sees 0.32 to 0.39 ns, so
+no memory meets the fast bound there. The routed tree's leads differ from
+the tree stage's estimates by up to 0.1 ns at either corner.
+
+The fast-corner bound holds for at most three memories. With repeaters
 the fast corner keeps 0.37 to 0.43 of the slow corner's lead, which is about
 what any cell of the kit keeps between these corners with the 5% timing
 derates (a lightly loaded ``sg13g2_buf_1`` in the chain kept 0.37), so
