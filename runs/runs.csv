@@ -57,3 +57,4 @@ handoff-drivers,2026-12-23,ccdab1d,handoff,,,,,,,"fast-corner timing model writt
 signoff-ccdab1d,2026-12-23,ccdab1d,whole sign-off (make signoff),0.382,,0.108,6,0,1626356,"SIGNOFF PASS, 28 checks (lock not applicable in the clean checkout); shift setup +0.704 ns; IR 0.73% at 145.2 mW; shift IR 0.434% and 0.389% at 34.91 mW; 70 min beside a CI run; own targets open: utilization 59.2%, global-route overflow 6, memory clock window"
 ci-clean-checkout-7,2026-12-23,ccdab1d,eco (CI flow),0.409,,0.108,6,0,1626000,"make ci from a clean checkout with an empty HOME at THREADS=6 in 21 min 21 s beside signoff-ccdab1d, no make error; eco.def identical to the working build at eight threads"
 clock-final-ccdab1d,2026-12-23,final layout of ccdab1d,clock report (make clock-final),,,,,,,"extracted wires: 19 of 22 memories in the slow window (0.79 to 1.07 ns), 0.32 to 0.39 ns at fast, none at 0.4 ns; test-clock-final fails without the pending row, as it must"
+ci-clean-checkout-8,2026-12-23,150dcf9,eco (CI flow),0.409,,0.108,6,0,1626000,"make ci from a clean checkout with an empty HOME at THREADS=8 in 17 min 55 s, exit 0; eco.def identical to that of signoff-ccdab1d's layout"
