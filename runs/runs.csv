@@ -58,3 +58,6 @@ signoff-ccdab1d,2026-12-23,ccdab1d,whole sign-off (make signoff),0.382,,0.108,6,
 ci-clean-checkout-7,2026-12-23,ccdab1d,eco (CI flow),0.409,,0.108,6,0,1626000,"make ci from a clean checkout with an empty HOME at THREADS=6 in 21 min 21 s beside signoff-ccdab1d, no make error; eco.def identical to the working build at eight threads"
 clock-final-ccdab1d,2026-12-23,final layout of ccdab1d,clock report (make clock-final),,,,,,,"extracted wires: 19 of 22 memories in the slow window (0.79 to 1.07 ns), 0.32 to 0.39 ns at fast, none at 0.4 ns; test-clock-final fails without the pending row, as it must"
 ci-clean-checkout-8,2026-12-23,150dcf9,eco (CI flow),0.409,,0.108,6,0,1626000,"make ci from a clean checkout with an empty HOME at THREADS=8 in 17 min 55 s, exit 0; eco.def identical to that of signoff-ccdab1d's layout"
+landing-300,2026-12-23,4c86bcf with 300 um clear areas about the centre gap in channels A and B,eco,0.421,0.000,0.111,9,0,,"THREADS=5; inner gaps and channel B east; not kept"
+landing-200,2026-12-23,4c86bcf with 200 um clear areas about the centre gap,eco,0.457,0.000,0.109,8,0,,"THREADS=5; at the edges of the clear area and the east inner gap; not kept"
+landing-100,2026-12-23,4c86bcf with 100 um clear areas about the centre gap,eco,0.407,0.000,0.109,11,0,,"THREADS=5; channel B east of the centre and the east inner gap; not kept"

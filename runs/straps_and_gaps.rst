@@ -97,6 +97,26 @@ gaps-12-16.8     12.0 16.8 16.8 12.0   4 on 4     inner east gap, outer east gap
 ================ ===================== ========== ==================================
 
 Neither cleared the gaps, and in ``gaps-12-16.8`` only 16 memories met the
-slow clock window, so the spacing stays at 14.4 um. The detailed route of
-commit ccdab1d has no violations. The overflow stays open in
+slow clock window, so the spacing stays at 14.4 um.
+
+A count of the routed wires that cross the middle of row S2 on the layout of
+commit ccdab1d showed 50 wires in the west inner gap, 48 in the east inner
+gap and 46 in the east outer gap, all at their capacity, but only 107 in the
+65 um centre gap, about half of its capacity, and almost none in the west
+outer gap. The clear areas of 400 um that keep cells out of channels A and B
+around the centre gap push the receive registers away from it, so three runs
+narrowed them:
+
+================ =============== ========== ==================================
+Run              Clear area (um) Overflow   Where
+================ =============== ========== ==================================
+ccdab1d          400             6 on 5     inner gaps
+landing-300      300             9 on 9     inner gaps, channel B east
+landing-200      200             8 on 7     edges of the clear area, east gap
+landing-100      100             11 on 11   channel B east of the centre, east gap
+================ =============== ========== ==================================
+
+Every narrower clear area overflowed more, now also where the wires leave
+the centre gap into cells, so the clear areas stay at 400 um. The detailed
+route of commit ccdab1d has no violations. The overflow stays open in
 ``signoff/pending``.
