@@ -26,10 +26,10 @@ PLACE_DENSITY ?= 0.60
 # Hold margin of the repairs after the clock tree and in the ECO
 HOLD_MARGIN ?= 0.1
 
-# 1 routes in detail even where global routing overflows. Global routing
-# still overflows by some 60 tracks in gcells at the macros' pin edges, where
-# the detailed router finishes clean, so every target routes on; the check of
-# the layout fails the overflow while it is not listed as open.
+# 1 routes in detail even where global routing overflows, so that a run
+# with overflow still counts the detailed router's violations and every
+# later check runs; the check of the layout fails the overflow while it is
+# not listed as open.
 ROUTE_OVERFLOW_TRIAL ?= 1
 
 export THREADS CORE_WIDTH CORE_HEIGHT PLACE_DENSITY HOLD_MARGIN ROUTE_OVERFLOW_TRIAL

@@ -18,8 +18,8 @@ model-check:
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench -j $(SIDE_THREADS)
 
-# The layout runs through detailed routing even while global routing still
-# overflows, so that every later check runs and the overflow stays listed.
+# The layout runs through detailed routing even if global routing
+# overflows, so that every later check runs and the overflow is reported.
 # The scan shift simulation runs on the routed and repaired netlist.
 ci-layout:
 	$(MAKE) ci-flow equiv test-equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1 \

@@ -55,12 +55,24 @@ set channel_a 90.72
 set channel_b 223.02
 set control_band 196.56
 set lane_band [expr {$core_height - $channel_a - 4 * $macro_height - $channel_b - $control_band}]
-set row_s1 [expr {$margin_y + $channel_a}]
+
+# Put a macro row's pin edge 0.3 um above the nearest line of the global
+# routing grid, whose gcells are 15 Metal2 pitches (7.2 um) from the die's
+# origin. A gcell that the edge cuts further in counts as mostly blocked,
+# while the pins' wires leave through it, and global routing overflowed at
+# the mouths of the macro rows.
+set gcell 7.2
+proc pin_edge {y} {
+    global gcell
+    expr {round(($y - 0.3) / $gcell) * $gcell + 0.3}
+}
+set row_s1 [pin_edge [expr {$margin_y + $channel_a}]]
 set row_s2 [expr {$row_s1 + $macro_height}]
-set row_s3 [expr {$row_s2 + $macro_height + $channel_b}]
+set row_s3 [pin_edge [expr {$row_s2 + $macro_height + $channel_b}]]
 set lanes_bottom [expr {$row_s3 + $macro_height}]
 set control_bottom [expr {$lanes_bottom + $lane_band}]
-set row_n [expr {$margin_y + $core_height - $macro_height}]
+set row_n [pin_edge [expr {$margin_y + $core_height - $macro_height}]]
+puts [format "floorplan: macro rows at y %.2f, %.2f, %.2f and %.2f um" $row_s1 $row_s2 $row_s3 $row_n]
 puts [format "floorplan: lane band %.1f um, control band %.2f to %.2f um" $lane_band $control_bottom $row_n]
 
 # Keep the bands with the database for the reports
@@ -71,40 +83,58 @@ set bands [list \
     row_n $row_n [expr {$margin_y + $core_height}]]
 odb::dbStringProperty_create $block bands $bands
 
-# Place one row of macros. Each group stands at a small spacing from its
-# neighbours; the groups spread over the width with equal gaps between them.
-proc place_row {y orientation groups {spacing 4.80}} {
-    global margin_x core_width macro_width memories site_width
-    set used 0.0
-    foreach group $groups {
-        set used [expr {$used + [llength $group] * $macro_width + ([llength $group] - 1) * $spacing}]
-    }
+# Place one row of macros. Each group stands at small spacings from its
+# neighbours, one value or one for each gap in the row; the groups spread
+# over the width with equal gaps between them. With snap, each macro starts
+# 0.48 um past a line of the global routing grid.
+proc place_row {y orientation groups {spacings 4.80} {snap 0}} {
+    global margin_x core_width macro_width memories site_width gcell
+    set inner [expr {[llength [concat {*}$groups]] - [llength $groups]}]
+    if {[llength $spacings] == 1} { set spacings [lrepeat $inner $spacings] }
+    set used [expr {[llength [concat {*}$groups]] * $macro_width + [tcl::mathop::+ 0 {*}$spacings]}]
     set gap [expr {[llength $groups] > 1 ? ($core_width - $used) / ([llength $groups] - 1) : 0.0}]
     set x $margin_x
+    set next 0
     foreach group $groups {
+        set first 1
         foreach index $group {
+            if {!$first} {
+                set x [expr {$x + [lindex $spacings $next]}]
+                incr next
+            }
+            set first 0
             set snapped [expr {$margin_x + round(($x - $margin_x) / $site_width) * $site_width}]
+            if {$snap} {
+                set snapped [expr {round(($x - 0.48) / $gcell) * $gcell + 0.48}]
+                if {$snapped < $margin_x} { set snapped [expr {$snapped + $gcell}] }
+                if {$snapped + $macro_width > $margin_x + $core_width} { set snapped [expr {$snapped - $gcell}] }
+            }
             set inst [dict get $memories $index]
             place_macro -macro_name [$inst getName] -location [list $snapped $y] -orientation $orientation -exact
             $inst setPlacementStatus FIRM
-            set x [expr {$x + $macro_width + $spacing}]
+            set x [expr {$x + $macro_width}]
         }
-        set x [expr {$x - $spacing + $gap}]
+        set x [expr {$x + $gap}]
     }
 }
 
 # Row S1: channels 0 to 2, pins south into channel A. The macros of rows S1
-# and S2 stand 14.4 um apart, because the gaps between them carry receive and
-# read data north from channel A on Metal2 and Metal4, and at 4.8 um global
-# routing overflowed in them.
-set passage 14.40
+# and S2 stand 9.6 to 19.2 um apart, because the gaps between them carry
+# receive and read data north from channel A on Metal2 and Metal4, and at
+# 4.8 um global routing overflowed in them. The west outer gap carried
+# almost no wires and the east inner gap was full, so the first gives 4.8 um
+# to the second.
+set passage {9.60 14.40 19.20 14.40}
 place_row $row_s1 R0 {{0 1 2} {3 4 5}} $passage
 
 # Row S2: channels 3 to 5, pins north into channel B
 place_row $row_s2 MX {{6 7 8} {9 10 11}} $passage
 
-# Row S3: channels 6 and 7 with the reference at the centre, pins south
-place_row $row_s3 R0 {12 13 16 14 15}
+# Row S3: channels 6 and 7 with the reference at the centre, pins south.
+# Its macros keep to the routing grid: a gap edge 0.96 um past a gcell line
+# left a gcell column with two tracks a layer at the top of a gap, which
+# global routing overfilled, while 0.48 um leaves one that it does not use.
+place_row $row_s3 R0 {12 13 16 14 15} 4.80 1
 
 # Row N: focal-law tables and the correction table, pins south, one wide gap
 # near the centre for the north pins

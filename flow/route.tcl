@@ -10,7 +10,13 @@ source flow/modes.tcl
 # serves. At 0.3 a global route with 276 tracks of overflow still routed in
 # detail with 32 violations, all on the memory grid's vias, so the global
 # router keeps 15% of each layer for the detailed router.
-set_global_routing_layer_adjustment Metal2-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal2-Metal5 0.15
+
+# TopMetal1 has a pitch of 3.28 um, so a gcell holds two of its tracks, and
+# 15% of two rounds down to one: the layer lost half its capacity over the
+# macros, which the plan keeps as the reserve for wires crossing the rows.
+# No pin lies on it, so it keeps no share for the detailed router.
+set_global_routing_layer_adjustment TopMetal1 0
 
 # Firing-code bus on Metal3 to Metal5 over the control band, between its pins
 # and the two pipeline stages

@@ -61,3 +61,16 @@ ci-clean-checkout-8,2026-12-23,150dcf9,eco (CI flow),0.409,,0.108,6,0,1626000,"m
 landing-300,2026-12-23,4c86bcf with 300 um clear areas about the centre gap in channels A and B,eco,0.421,0.000,0.111,9,0,,"THREADS=5; inner gaps and channel B east; not kept"
 landing-200,2026-12-23,4c86bcf with 200 um clear areas about the centre gap,eco,0.457,0.000,0.109,8,0,,"THREADS=5; at the edges of the clear area and the east inner gap; not kept"
 landing-100,2026-12-23,4c86bcf with 100 um clear areas about the centre gap,eco,0.407,0.000,0.109,11,0,,"THREADS=5; channel B east of the centre and the east inner gap; not kept"
+grt-early-end-off,2026-12-23,tree stage of ccdab1d,global route,,,,6,,,"-early_end 0, and -congestion_iterations 100: both end at round 18 of 50 (GRT-9010, all edges have free tracks)"
+grt-crossing-all,2026-12-23,tree stage of ccdab1d,global route,,,,8,,,"420 nets crossing rows S1 and S2 kept on Metal5 and TopMetal1; TopMetal1 column in channel A"
+grt-crossing-flops,2026-12-23,tree stage of ccdab1d,global route,,,,4,,,"198 crossing nets of receive registers on Metal5 and TopMetal1; TopMetal1 capacity 1 a gcell over row S2"
+grt-crossing-near,2026-12-23,tree stage of ccdab1d,global route,,,,4,,,"310 crossing nets near the inner gaps on Metal5 and TopMetal1"
+grt-top-0,2026-12-23,tree stage of ccdab1d,global route,,,,5,,,"TopMetal1 adjustment 0; inner gaps clear but one south mouth; row S3 south mouth and west gap top"
+grt-top-0-flops,2026-12-23,tree stage of ccdab1d,global route,,,,9,,,"TopMetal1 adjustment 0 and the 198 nets"
+gaps-9.6-19.2-19.2-14.4,2026-12-23,7066a30 with gaps 9.6 19.2 19.2 14.4,route,-0.300,,-0.004,5,0,,"THREADS=4; route stage before the ECO; with TopMetal1 adjustment 0 on its tree stage: 11"
+edges,2026-12-23,7066a30 with pin edges 0.3 um above a gcell line,route,,,,7,0,,"THREADS=4; west inner gap, row S3 south mouth; with TopMetal1 adjustment 0 on its tree stage: 3 on 2"
+gaps-b,2026-12-23,edges with TopMetal1 adjustment 0 and gaps 9.6 14.4 19.2 14.4,route,-0.108,,0.021,2,0,,"THREADS=4; one edge at the top of row S3's west gap; 20 of 22 in the slow window at the tree stage"
+gaps-c,2026-12-23,edges with TopMetal1 adjustment 0 and gaps 9.6 19.2 19.2 14.4,route,,,,3,0,,"THREADS=4; east inner gap and row S3's west gap top"
+gaps-s3-n-grid,2026-12-23,edges with TopMetal1 adjustment 0 and rows S3 and N on the grid,route,,,,9,0,,"THREADS=4; east outer gap of rows S1 and S2"
+gaps-s3-grid,2026-12-23,gaps-b with row S3 on the grid,eco,0.417,0.000,0.109,0,0,,"THREADS=5 to the route stage, 8 for the ECO; 21 of 22 in the slow window at the tree stage, 0.32 to 0.40 ns at fast; kept"
+gaps-s3-n-grid-b,2026-12-23,gaps-b with rows S3 and N on the grid,route,-0.340,,0.023,1,0,,"THREADS=5; west inner gap, south mouth"

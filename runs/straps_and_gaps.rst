@@ -120,3 +120,79 @@ Every narrower clear area overflowed more, now also where the wires leave
 the centre gap into cells, so the clear areas stay at 400 um. The detailed
 route of commit ccdab1d has no violations. The overflow stays open in
 ``signoff/pending``.
+
+TopMetal1 capacity and the routing grid
+---------------------------------------
+
+Runs ``grt-early-end-off`` to ``gaps-s3-n-grid-b`` below. The first six routed
+the tree-stage database of commit ccdab1d globally, with the change named
+and nothing else; the rest ran ``make route`` from the floorplan in a
+working copy of their own, at four or five threads.
+
+The global router ended its rounds at 18 of 50, with or without the early
+end and with 100 rounds allowed, and its log said why::
+
+    [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
+
+Keeping the 420 nets that cross rows S1 and S2 (pins south of row S1 and
+north of row S2) on Metal5 and TopMetal1 moved the overflow into a
+TopMetal1 column of channel A, and keeping only the 198 of them driven by
+receive registers, or the 310 near the inner gaps, left 4 tracks. Their
+congestion reports showed TopMetal1 over the macros with a capacity of one
+track a gcell::
+
+    comment: capacity:1 usage:2 congestion:1
+    bbox = (1656.0000, 345.6000) - (1663.2000, 352.8000) on Layer -
+
+TopMetal1 has a pitch of 3.28 um, so a 7.2 um gcell holds two of its
+tracks, and the 15% adjustment rounds two down to one. The resource table
+gave TopMetal1 a reduction of 42.6%, against 18 to 20% on the other layers.
+The plan keeps TopMetal1 over the macros as the reserve for wires that
+cross the macro rows, and no pin lies on it, so its adjustment is now 0.
+That cleared the inner gaps of rows S1 and S2 but one edge, and showed the
+remaining edges at the gcells that a macro row's edge cuts: the south
+mouth of the gaps of row S3 and the top of its west gap.
+
+Every pin edge was 1.8 to 2.0 um past a gcell line (rows S1, S2 and S3 and
+row N), so the gcell that holds the pins was a quarter or three quarters
+blocked. The floorplan now sets each pin edge 0.3 um above the nearest
+line. Row S3's gap edges lay 0.96 um past a line, which left gcell columns
+two tracks wide a layer at the gap sides, and its macros now start 0.48 um
+past a line.
+
+======================= ============================================== ======== ===================================
+Run                     Change                                         Overflow Where
+======================= ============================================== ======== ===================================
+commit ccdab1d          none                                           6 on 5   inner gaps of rows S1 and S2
+grt-early-end-off       early end off, and 100 rounds                  6 on 5   the same, both stop at round 18
+grt-crossing-all        420 crossing nets on Metal5 and TopMetal1      8 on 8   TopMetal1 column in channel A
+grt-crossing-flops      198 of them, driven by receive registers       4 on 4   TopMetal1 over row S2, east gaps
+grt-crossing-near       310 of them, near the inner gaps               4 on 4   TopMetal1 over row S2, east gap
+grt-top-0               TopMetal1 adjustment 0                         5 on 5   row S3 south mouth, one inner gap
+grt-top-0-flops         and the 198 nets                               9 on 9   inner gaps, row S3
+gaps-9.6-19.2-19.2-14.4 gaps 9.6 19.2 19.2 14.4 um                     5 on 4   east inner gap, row S3 top
+                        the same, TopMetal1 adjustment 0               11 on 11 inner gaps, row S3
+edges                   pin edges 0.3 um above a gcell line            7 on 7   west inner gap, row S3 south mouth
+                        the same, TopMetal1 adjustment 0               3 on 2   east inner gap, row S3 west gap top
+gaps-b                  edges, adjustment 0, gaps 9.6 14.4 19.2 14.4   2 on 1   row S3 west gap top
+gaps-c                  edges, adjustment 0, gaps 9.6 19.2 19.2 14.4   3 on 2   east inner gap, row S3 west gap top
+gaps-s3-n-grid          edges, adjustment 0, rows S3 and N on the grid 9 on 9   east outer gap of rows S1 and S2
+gaps-s3-grid            gaps-b with row S3 on the grid                 0        none
+gaps-s3-n-grid-b        gaps-b with rows S3 and N on the grid          1 on 1   west inner gap, south mouth
+======================= ============================================== ======== ===================================
+
+The flow keeps ``gaps-s3-grid``: the gaps of rows S1 and S2 are 9.6, 14.4,
+19.2 and 14.4 um west to east (the west outer gap had carried almost no
+wires, the east inner gap was full), the centre gap stays 65.3 um, the pin
+edges sit 0.3 um above a gcell line, row S3's macros keep to the grid, and
+TopMetal1 has no adjustment. Its detailed route has 0 violations, and the
+routed ECO stage reached +0.417 ns of setup and +0.109 ns of hold, against
++0.409 and +0.108 ns on commit ccdab1d. The tree stage put 21 of 22 memories
+in the slow clock window (0.76 to 0.99 ns) and 0.32 to 0.40 ns at the fast
+corner, where none met both bounds (ccdab1d: 20 of 22, bank 3 met both).
+
+The overflow moved by several tracks with each of these changes, and the
+two runs around the kept one (row N on the grid as well, or row S3 left
+off it) gave 1 and 2 tracks, so the zero is a narrow margin. A later
+change to the placement may bring a few tracks back, and the routing
+check will then report them.
