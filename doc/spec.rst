@@ -856,10 +856,14 @@ from south to north:
 Rows S1 and S2 lie against each other. Their spare width forms one gap of at
 least 60 um at the centre, which carries the receive data of channels 3 to 7
 and the read data of channels 0 to 2 north. Within each group of three the
-macros of these rows stand 14.4 um apart, and those gaps carry part of the
-same wiring on Metal2 and Metal4 (run record "Global routing at the straps
-and the macro gaps"). Row S3's gaps carry its read data
-and the reference north. Placement blockages keep logic out of narrow
+macros of these rows stand 9.6 to 19.2 um apart (9.6, 14.4, 19.2 and 14.4 um
+west to east, the widest where the receive data are densest), and those gaps
+carry part of the same wiring on Metal2 and Metal4. Row S3's gaps carry its
+read data and the reference north. Each row's pin edge lies 0.3 um above a
+line of the global routing grid (7.2 um gcells), and row S3's macros start
+0.48 um past one, so that no gcell at a pin edge or gap side is cut into a
+small share that global routing overfills (run record "Global routing at the
+straps and the macro gaps"). Placement blockages keep logic out of narrow
 channels beside macros, whose rows are removed too, so that no Metal1 rail
 brings the core grid's via stacks next to a memory's own grid. The floorplan
 script finds every macro and pin by query.
@@ -883,7 +887,10 @@ Routing and power
 -----------------
 
 Signals use Metal2 to TopMetal1. The macros block Metal1 to Metal4, so over
-them only Metal5 (horizontal) and TopMetal1 (vertical) remain. The
+them only Metal5 (horizontal) and TopMetal1 (vertical) remain. Global
+routing keeps 15% of Metal2 to Metal5 for the detailed router and none of
+TopMetal1, whose 7.2 um gcells hold only two tracks, so that the wires that
+cross the macro rows can use TopMetal1 over the macros as the plan's reserve. The
 firing-code bus therefore never crosses a macro. It is routed on Metal3 and
 Metal5 over the placed rows of the control band, which carries no Metal5
 power straps. Stage 1 is placed at one third of the width and stage 2 at two

@@ -36,12 +36,17 @@ pdngen
 
 # Two combs on TopMetal1: the VDD bar runs along the north edge and VDD
 # straps reach up into it; VSS is the mirror image along the south edge.
-# Neither bar can cross the other rail's straps on the same layer.
+# Neither bar can cross the other rail's straps on the same layer. A strap
+# over a macro ends at the macro's edge, so every strap that ends within
+# 10 um of the core's edge is drawn on into its bar: with row N 1.5 um
+# below the core's top, 20 of the 24 VDD straps missed the bar, and the
+# functional IR drop rose from 0.73% to 1.56%.
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set clearance [units 3.94]
 set edge [units 2.0]
+set reach [units 10.0]
 proc upright {box} {
     expr {![$box isVia] && [$box getTechLayer] eq $::layer && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]}
 }
@@ -56,9 +61,9 @@ dict for {name bar} $bars {
         if {$old eq $wire} continue
         foreach box [$old getWires] {
             if {![upright $box]} continue
-            if {$name eq "VDD" && [$box yMax] >= [$core yMax]} {
+            if {$name eq "VDD" && [$box yMax] >= [$core yMax] - $reach} {
                 odb::dbSBox_create $wire $layer [$box xMin] [$box yMax] [$box xMax] [lindex $bar 3] STRIPE
-            } elseif {$name eq "VSS" && [$box yMin] <= [$core yMin]} {
+            } elseif {$name eq "VSS" && [$box yMin] <= [$core yMin] + $reach} {
                 odb::dbSBox_create $wire $layer [$box xMin] [lindex $bar 1] [$box xMax] [$box yMin] STRIPE
             }
         }
@@ -70,7 +75,6 @@ dict for {name bar} $bars {
 # pins on its own bar's edge sit on the bar; those on the far edge sit on the
 # end of its nearest strap.
 set pin_size [units $strap_width]
-set reach [units 10.0]
 proc strap_near {net x} {
     global layer core reach
     set best ""

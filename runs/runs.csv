@@ -74,3 +74,6 @@ gaps-c,2026-12-23,edges with TopMetal1 adjustment 0 and gaps 9.6 19.2 19.2 14.4,
 gaps-s3-n-grid,2026-12-23,edges with TopMetal1 adjustment 0 and rows S3 and N on the grid,route,,,,9,0,,"THREADS=4; east outer gap of rows S1 and S2"
 gaps-s3-grid,2026-12-23,gaps-b with row S3 on the grid,eco,0.417,0.000,0.109,0,0,,"THREADS=5 to the route stage, 8 for the ECO; 21 of 22 in the slow window at the tree stage, 0.32 to 0.40 ns at fast; kept"
 gaps-s3-n-grid-b,2026-12-23,gaps-b with rows S3 and N on the grid,route,-0.340,,0.023,1,0,,"THREADS=5; west inner gap, south mouth"
+ci-clean-checkout-9,2026-12-23,55ecc6f,eco (CI flow),0.417,,0.109,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 22 min 54 s beside signoff-55ecc6f, exit 0; eco.def identical to the working build's"
+signoff-55ecc6f,2026-12-23,55ecc6f,whole sign-off (make signoff),0.397,,0.109,0,0,1645970,"SIGNOFF PASS in 81 min, but IR 1.562% on VDD (limit 1.6%, 0.73% before) and shift IR 0.933%: 20 of the 24 VDD straps ended at row N's top, 1.5 um below the core edge, and missed the north bar; final clock lead 17 of 22 in the slow window (0.73 to 1.03 ns), 0.27 to 0.37 ns at fast; not kept"
+eco-straps,2026-12-23,55ecc6f with every strap that ends within 10 um of the core edge drawn into its bar,eco,0.413,0.000,0.110,0,0,,"THREADS=6; 24 of 24 VDD straps join the north bar"
