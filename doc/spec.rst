@@ -870,8 +870,8 @@ script finds every macro and pin by query.
 
 The die is 2,702.4 by 1,803.1 um with a core of 2,622.7 by 1,750.1 um, sized
 at 63% utilization from the plan's 1.8 mm2 of cells. The final layout holds
-1.63 mm2 of cells, with the scan flip-flops, the clock tree and the repairs
-in, so the same outline gives 59%. At 63% that area gives a core 2,543 um
+1.64 mm2 of cells, with the scan flip-flops, the clock tree and the repairs
+in, so the same outline gives 60%. At 63% that area gives a core 2,550 um
 wide, and two rows of six macros with their spacing and the 60 um centre gap
 need 2,617 um. Floorplans with five macro rows at that size were tried and
 overflowed global routing by 1,699 tracks and more, because the correlation

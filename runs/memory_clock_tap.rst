@@ -146,3 +146,9 @@ what any cell of the kit keeps between these corners with the 5% timing
 derates (a lightly loaded ``sg13g2_buf_1`` in the chain kept 0.37), so
 0.4 ns at the fast corner needs 0.95 to 1.05 ns at the slow corner, at or
 past the top of the window. The bound stays open in ``signoff/pending``.
+
+On the layout of commit 3f77e5b, whose floorplan clears global routing (record
+"Global routing at the straps and the macro gaps"), the final report (run
+``signoff-3f77e5b``) gives 17 memories in the slow window (0.81 to 1.06 ns) and
+0.30 to 0.38 ns at the fast corner, so the moved macros cost two memories
+of the slow window. The tree stage's own estimate was 21 of 22.

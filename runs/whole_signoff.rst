@@ -211,3 +211,53 @@ Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate lev
 ====================== ========== ========= ============== ===== ====== ============== ==========
 signoff-ccdab1d        +0.382     +0.108    pass           0     pass   pass           0.73%
 ====================== ========== ========= ============== ===== ====== ============== ==========
+
+``signoff-55ecc6f`` is ``make signoff`` from a clean checkout of commit
+55ecc6f, the floorplan that routes globally without overflow (record "Global
+routing at the straps and the macro gaps"). It gave SIGNOFF PASS in 81
+minutes, but its IR drop on VDD was 1.562%, just under the 1.6% limit, where
+it had been 0.73%::
+
+    drop/VDD | 1.5621 % (at most 1.6), 18.7 mV at load_slew23443 (686.808, 1527.4)
+
+The drop was two to four times higher over the whole die, and highest at the
+north edge, where the VDD taps and bar lie. With row N's pin edge set on the
+routing grid, row N ends 1.5 um below the core's top, and the grid's
+TopMetal1 straps over its macros end at the macros' top edge, so 20 of the 24
+VDD straps stopped 1.3 um short of the core edge and the bar was drawn only
+onto the four that reached it. The power grid script now draws every strap
+that ends within 10 um of the core's edge into its bar (commit 3f77e5b),
+which joins all 24. That layout is otherwise routed alike: global routing
+without overflow, 0 router violations, ECO setup +0.413 ns.
+
+``signoff-3f77e5b`` is ``make signoff`` from a clean checkout of commit 3f77e5b.
+It took 83 minutes at eight threads, while continuous integration of the
+same commit ran beside it at six threads, and gave PASS::
+
+    PASS  slack        60 of 60 items passed, 503 s
+    PASS  electrical   28 of 28 items passed, 500 s
+    PASS  lvs          10 of 10 items passed, 1529 s
+    PASS  gatesim      24 of 24 items passed, 1529 s
+    PASS  ir           2 of 2 items passed, 1720 s
+    PASS  drc          3 of 3 items passed, 3934 s
+
+Setup slack is +0.332 ns in ``func`` and ``bist`` and +0.430 ns in
+``shift`` at the slow corner, and hold +0.110 ns at the fast corner in
+every mode. IR drop is 0.74% (8.9 mV) on VDD and 0.67% on VSS at
+147.1 mW in the workload window, and the shift workload gives 0.411%
+and 0.514% at 35.41 mW. The layout holds 1,643,040 um2 of cells
+(59.5%), with 1,486 hold cells (0.77%). Global routing has no overflow.
+With extracted wires, 17 of the 22 memories lie in the slow clock window
+(0.81 to 1.06 ns) and the fast corner sees 0.30 to 0.38 ns, against 19 of 22
+and 0.32 to 0.39 ns on commit ccdab1d: the floorplan changes took some of the
+window. Continuous integration (``.ci/run`` from a clean checkout with an
+empty HOME) passed in 28 minutes and built an ECO database identical to this
+run's. Utilization and the memory clock window stay open in
+``signoff/pending``.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-55ecc6f        +0.397     +0.109    pass           0     pass   pass           1.56%
+signoff-3f77e5b        +0.332     +0.110    pass           0     pass   pass           0.74%
+====================== ========== ========= ============== ===== ====== ============== ==========
