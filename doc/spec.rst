@@ -732,6 +732,14 @@ follows this order:
 4. One idle cycle, then ``A_BIST_EN`` low, then one more idle cycle.
 5. Ownership is released and done is set.
 
+Counted from the first rising ``clk`` edge after the start has risen, with
+B backgrounds selected, the edges are: 1 and 2 through the start
+synchronizer, 3 sees the rise, 4 takes ownership and raises ``A_BIST_EN``,
+5 ends the idle cycle, 6 to 2,560 x B + 5 are the march, 2,560 x B + 6
+lowers ``A_BIST_EN`` after the idle cycle, 2,560 x B + 7 releases ownership
+after the second idle cycle, and 2,560 x B + 8 sets done (edge 2,568 for one
+background, 5,128 for two). A tester may count on that edge.
+
 The idle cycles on each side of a change of ``A_BIST_EN`` are a rule of the
 memory's datasheet. A falling start or ``trst_n`` stops a run at once, through
 the same steps 4 and 5 without setting done. A run overwrites every macro, so

@@ -143,6 +143,11 @@ module tb_lacebark;
   real   clk_period = 6.4516;
   real   clk_quarter = 1.6129;
 
+  // clk runs freely while clk_edges_left is negative. A test that sets it to
+  // a count stops clk low after that many more rising edges.
+  longint clk_edges_left = -1;
+  bit     clk_stopped = 0;
+
   // results
   int    error_count = 0;
   string first_error = "";
@@ -205,7 +210,13 @@ module tb_lacebark;
     clk_quarter = clk_period / 4.0;
     #(CLK_OFFSET_NS);
     forever begin
+      if (clk_edges_left == 0) begin
+        clk_stopped = 1;
+        wait (clk_edges_left != 0);
+        clk_stopped = 0;
+      end
       clk = 1'b1;
+      if (clk_edges_left > 0) clk_edges_left--;
       #(clk_period / 2.0);
       clk = 1'b0;
       #(clk_period / 2.0);

@@ -498,6 +498,26 @@
     end
   end
 
+  // stop clk low at the end of its current period
+  task automatic clk_stop();
+    clk_edges_left = 0;
+    wait (clk_stopped);
+  endtask
+
+  // give a stopped clk a number of rising edges, then stop it again
+  task automatic clk_give_edges(input longint count);
+    if (!clk_stopped) fail("clk given edges while it runs");
+    clk_edges_left = count;
+    wait (!clk_stopped);
+    wait (clk_stopped);
+  endtask
+
+  // let clk run freely again
+  task automatic clk_resume();
+    clk_edges_left = -1;
+    wait (!clk_stopped);
+  endtask
+
   // wait for a number of clk edges
   task automatic wait_cycles(input longint count);
     longint target = cycle + count;

@@ -1029,6 +1029,7 @@
     longint      start;
     longint      limit;
     int          backgrounds;
+    logic [1:0]  latency_backgrounds[2] = '{2'd1, 2'd3};
 
     reset_all(300.0);
     progress("IDCODE after trst_n");
@@ -1113,6 +1114,31 @@
       apb_write(memory_address(MEMORY_LAW + background, 5), pattern);
       apb_expect(memory_address(MEMORY_LAW + background, 5), pattern, "focal law written right after MBIST done");
       mbist_control(1'b0, 2'(background));
+    end
+
+    // Done on its edge: with clk stopped, the start is raised through the
+    // TAP, and clk is then given single edges. The specification's order
+    // (two synchronizer stages, the rise seen, ownership, an idle cycle, the
+    // march, an idle cycle, A_BIST_EN low, ownership released, done) sets
+    // done on rising edge 2,560 x backgrounds + 8. MBIST_STATUS is read with
+    // clk stopped one edge before and on that edge.
+    foreach (latency_backgrounds[index]) begin
+      logic [1:0] selection = latency_backgrounds[index];
+      longint done_edge;
+      backgrounds = (selection == 2'd1 || selection == 2'd2) ? 1 : 2;
+      done_edge = 2560 * backgrounds + 8;
+      progress($sformatf("MBIST done on edge %0d with background selection %0d", done_edge, selection));
+      clk_stop();
+      mbist_control(1'b1, selection);
+      clk_give_edges(done_edge - 1);
+      mbist_status(status);
+      if (status[0]) fail($sformatf("MBIST done already set %0d edges after start, status %06h", done_edge - 1, status));
+      clk_give_edges(1);
+      mbist_status(status);
+      if (!status[0]) fail($sformatf("MBIST done not set %0d edges after start, status %06h", done_edge, status));
+      if (status[23:1] != 0) fail($sformatf("MBIST fail flags %06h on the done edge", status));
+      clk_resume();
+      mbist_control(1'b0, selection);
     end
 
     // preload the reference, so that a stopped run leaves its stop point there
