@@ -79,3 +79,4 @@ signoff-55ecc6f,2026-12-23,55ecc6f,whole sign-off (make signoff),0.397,,0.109,0,
 eco-straps,2026-12-23,55ecc6f with every strap that ends within 10 um of the core edge drawn into its bar,eco,0.413,0.000,0.110,0,0,,"THREADS=6; 24 of 24 VDD straps join the north bar"
 signoff-3f77e5b,2026-12-23,3f77e5b,whole sign-off (make signoff),0.332,,0.110,0,0,1643040,"PASS in 83 min; shift setup +0.430 ns; IR 0.74% at 147.1 mW; shift IR 0.411% and 0.514% at 35.41 mW; final clock lead 17 of 22 in the slow window (0.81 to 1.06 ns), 0.30 to 0.38 ns at fast; own targets open: utilization 59.5%, memory clock window"
 ci-clean-checkout-10,2026-12-23,3f77e5b,eco (CI flow),0.413,,0.110,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 28 min 23 s beside signoff-3f77e5b, exit 0; eco.def identical to the working build's and to signoff-3f77e5b's"
+ci-0bb8234,2026-12-23,0bb8234,eco (CI flow),0.413,,0.110,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 20 min 47 s, exit 0; mutants 29 of 30 and 20 of 20 (the early BIST done mutant now caught by tap_bist), coverage 99.54% of lines and 98.84% of branches; eco.def identical to signoff-3f77e5b's"
