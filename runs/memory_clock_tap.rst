@@ -152,3 +152,32 @@ On the layout of commit 3f77e5b, whose floorplan clears global routing (record
 ``signoff-3f77e5b``) gives 17 memories in the slow window (0.81 to 1.06 ns) and
 0.30 to 0.38 ns at the fast corner, so the moved macros cost two memories
 of the slow window. The tree stage's own estimate was 21 of 22.
+
+Why the fast bound follows the slow one
+---------------------------------------
+
+The lead at the fast corner is the register tree's fast-corner delay below
+the common trunk less the memory branch's. It can exceed the share that the
+cells keep of the slow-corner lead only where the memory branches keep less
+of their delay than the register tree does. In the final report of run
+``signoff-3f77e5b`` (``make clock-final``) the branches keep more: bank 0's
+clock arrives at 0.378 of its slow-corner time (0.562 of 1.488 ns) and its
+registers at 0.371 (0.896 of 2.413 ns), the 5% derates included.
+
+The kit's Liberty views give the range that a choice of cells could open.
+At 10 to 100 fF and a slow-corner input slew of 0.15 ns (half of that at the
+fast corner), ``sg13g2_buf_1`` to ``sg13g2_buf_16`` keep 0.40 to 0.42 of
+their delay, ``sg13g2_dlygate4sd3_1`` 0.42 to 0.43, and a lightly loaded
+``sg13g2_inv_4`` 0.37; the derates make that 0.34 to 0.39. Take a
+slow-corner lead of 0.95 ns, with 2.1 ns of register tree below the trunk
+and 1.15 ns of memory branch. Built from the tree builder's buffers (0.376
+with the derates), the register tree against memory branches wholly of
+lightly loaded inverters (0.335) would give a fast lead of about 0.40 ns;
+only a register tree of delay cells, which cannot drive its fanout, would
+reach 0.43 ns. Each further 0.1 ns needs about 2.5 ns more insertion delay
+on both sides. That was not tried: a millimetre-long branch does not keep
+its inverters lightly loaded, the margin would lie at the top of the
+slow-corner window for all 22 memories at once, and a deeper tree adds skew
+and power for a bound whose purpose, hold at the memory inputs, is met with
+0.77% of the cell area in hold cells. The bound
+stays open in ``signoff/pending``.
