@@ -51,8 +51,8 @@ puts "cts: [dict size $memory_group] memories taken off the group clocks"
 
 # Build the trees: the trunk from the clk port to the group gates, a tree
 # under each gate, and the pclk and tck trees. Clusters stay within the
-# kit's fanout limit of 8.
-source flow/modes.tcl
+# kit's fanout limit of 8. The tree is built in the functional constraints
+# of the setup; the modes are read once the tree stands.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
 

@@ -1,5 +1,12 @@
 # Timing modes and corners
 
+# Read the modes once a session, after the clock tree where there is one.
+# Read again, each scene name stands twice, and the constraints of the
+# second reading do not take their port budgets from the tree.
+if {[info exists ::scenes_defined]} {
+    error "modes: the modes are read once a session"
+}
+
 # Constraints of each mode
 foreach mode {func shift bist} {
     read_sdc -mode $mode constraints/$mode.sdc
@@ -14,4 +21,5 @@ foreach mode {func shift bist} {
         define_scene ${mode}_$corner -mode $mode -liberty [dict get $libraries $corner]
     }
 }
+set ::scenes_defined 1
 set_mode func
