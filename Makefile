@@ -11,13 +11,18 @@ BUILD := build/$(DESIGN)
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-# Core size, at 63% utilization with the 22 macros, as a 3:2 rectangle. The
-# cell area stays at the plan's 1.8 mm2: the placed 1.62 mm2 would give a core
-# of 2,539 um, narrower than two rows of six macros with their centre gap need.
-PLACED_CELL_AREA_UM2 ?= 1800000
+# Core size: a 3:2 rectangle at 63% utilization of the placed cell area
+# (with scan flip-flops, clock tree and repairs in, from the final layout of
+# run signoff-3f77e5b) and the 22 macros, but no narrower than two rows of
+# six macros need: 12 x 416.64 um, 4.8 um between the macros of each group
+# of three and 60 um at the centre make 2,579.04 um, so 2,580 um. At 63% the
+# placed area gives 2,550 um, so the macro rows set the width.
+PLACED_CELL_AREA_UM2 ?= 1643040
 MACRO_AREA_UM2 := 1088747
 UTILIZATION := 63
-CORE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", sqrt(1.5 * ($(PLACED_CELL_AREA_UM2) + $(MACRO_AREA_UM2)) * 100 / $(UTILIZATION)) }')
+ROWS_OF_SIX_WIDTH := 2580.00
+CORE_WIDTH := $(shell awk 'BEGIN { w = sqrt(1.5 * ($(PLACED_CELL_AREA_UM2) + $(MACRO_AREA_UM2)) * 100 / $(UTILIZATION)); \
+    if (w < $(ROWS_OF_SIX_WIDTH)) w = $(ROWS_OF_SIX_WIDTH); printf "%.2f", w }')
 CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) * 2 / 3 }')
 
 # Placement

@@ -47,12 +47,15 @@ foreach inst [$block getInsts] {
 if {[dict size $memories] != 22} {
     error "floorplan: [dict size $memories] memories found, 22 expected"
 }
+set tech [ord::get_db_tech]
 set macro_width [microns [[[dict get $memories 0] getMaster] getWidth]]
 set macro_height [microns [[[dict get $memories 0] getMaster] getHeight]]
 
-# Band heights, south to north; the lane band takes the rest
+# Band heights, south to north; the lane band takes the rest. Channel B
+# carries east and west the wires that leave the centre gap of rows S1 and
+# S2: at 223 um they overflowed global routing beside the gap's landing area.
 set channel_a 90.72
-set channel_b 223.02
+set channel_b 244.62
 set control_band 196.56
 set lane_band [expr {$core_height - $channel_a - 4 * $macro_height - $channel_b - $control_band}]
 
@@ -119,16 +122,35 @@ proc place_row {y orientation groups {spacings 4.80} {snap 0}} {
 }
 
 # Row S1: channels 0 to 2, pins south into channel A. The macros of rows S1
-# and S2 stand 9.6 to 19.2 um apart, because the gaps between them carry
-# receive and read data north from channel A on Metal2 and Metal4, and at
-# 4.8 um global routing overflowed in them. The west outer gap carried
-# almost no wires and the east inner gap was full, so the first gives 4.8 um
-# to the second.
-set passage {9.60 14.40 19.20 14.40}
+# and S2 stand 4.8 um apart within each group of three, the spacing that
+# gives the narrowest core for two rows of six. The receive and read data
+# that pass north from channel A take the centre gap, and TopMetal1 over the
+# macros, which global routing uses to its full capacity.
+set passage {4.80 4.80 4.80 4.80}
 place_row $row_s1 R0 {{0 1 2} {3 4 5}} $passage
 
 # Row S2: channels 3 to 5, pins north into channel B
 place_row $row_s2 MX {{6 7 8} {9 10 11}} $passage
+
+# The 4.8 um gaps of rows S1 and S2 take no wires on Metal2 to Metal4. Each
+# lies across two gcells that the macros mostly fill, and global routing
+# overfilled them at the mouths of the gaps.
+set thin_gap 10.0
+set rows_s1_s2 [lmap index {0 1 2 3 4 5 6 7 8 9 10 11} { dict get $memories $index }]
+set gap_wires 0
+foreach inst $rows_s1_s2 {
+    set box [$inst getBBox]
+    foreach other $rows_s1_s2 {
+        set next [$other getBBox]
+        set gap [expr {[microns [$next xMin]] - [microns [$box xMax]]}]
+        if {$gap <= 0 || $gap >= $thin_gap || [$next yMin] != [$box yMin]} continue
+        foreach layer {Metal2 Metal3 Metal4} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMax] [$box yMin] [$next xMin] [$box yMax]
+        }
+        incr gap_wires
+    }
+}
+puts "floorplan: $gap_wires gaps of rows S1 and S2 closed to wires on Metal2 to Metal4"
 
 # Row S3: channels 6 and 7 with the reference at the centre, pins south.
 # Its macros keep to the routing grid: a gap edge 0.96 um past a gcell line
@@ -213,13 +235,22 @@ set gap_west [expr {[microns [[[dict get $memories 20] getBBox] xMax]] + $halo}]
 set gap_east [expr {[microns [[[dict get $memories 21] getBBox] xMin]] - $halo}]
 set centre [expr {$die_width / 2}]
 proc north {from to} { format "top:%.2f-%.2f" $from $to }
-set_io_pin_constraint -region [north $gap_west [expr {$centre - 24}]] \
-    -pin_names {scan_en scan_in[*] scan_out[*]}
 set_io_pin_constraint -region [north [expr {$centre - 24}] [expr {$centre + 24}]] \
     -pin_names {clk rst_n pclk presetn tck trst_n}
-set_io_pin_constraint -region [north [expr {$centre + 24}] [expr {$centre + 140}]] \
+# The scan pins go west of the clocks where the gap leaves them 40 um there,
+# and east of them otherwise
+set east [expr {$centre + 24}]
+if {$centre - 24 - $gap_west >= 40} {
+    set_io_pin_constraint -region [north $gap_west [expr {$centre - 24}]] \
+        -pin_names {scan_en scan_in[*] scan_out[*]}
+} else {
+    set_io_pin_constraint -region [north $east [expr {$east + 60}]] \
+        -pin_names {scan_en scan_in[*] scan_out[*]}
+    set east [expr {$east + 60}]
+}
+set_io_pin_constraint -region [north $east [expr {$east + 116}]] \
     -pin_names {paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq tms tdi tdo}
-set_io_pin_constraint -region [north [expr {$centre + 140}] $gap_east] \
+set_io_pin_constraint -region [north [expr {$east + 116}] $gap_east] \
     -pin_names {seq_valid seq_data[*] seq_ready seq_burst}
 
 # Receive stream on the south edge
