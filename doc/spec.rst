@@ -862,34 +862,40 @@ from south to north:
        south, with gaps for the north pins
 
 Rows S1 and S2 lie against each other. Their spare width forms one gap of at
-least 60 um at the centre, which carries the receive data of channels 3 to 7
-and the read data of channels 0 to 2 north. Within each group of three the
-macros of these rows stand 9.6 to 19.2 um apart (9.6, 14.4, 19.2 and 14.4 um
-west to east, the widest where the receive data are densest), and those gaps
-carry part of the same wiring on Metal2 and Metal4. Row S3's gaps carry its
-read data and the reference north. Each row's pin edge lies 0.3 um above a
-line of the global routing grid (7.2 um gcells), and row S3's macros start
-0.48 um past one, so that no gcell at a pin edge or gap side is cut into a
-small share that global routing overfills (run record "Global routing at the
-straps and the macro gaps"). Placement blockages keep logic out of narrow
-channels beside macros, whose rows are removed too, so that no Metal1 rail
-brings the core grid's via stacks next to a memory's own grid. The floorplan
-script finds every macro and pin by query.
+least 60 um at the centre (61.0 um), which carries the receive data of
+channels 3 to 7 and the read data of channels 0 to 2 north, with TopMetal1
+over the macros. Within each group of three the macros of these rows stand
+4.8 um apart, and those gaps are closed to wires on Metal2 to Metal4: each
+lies across two gcells that the macros mostly fill, and global routing
+overfilled them at their mouths (run record "The narrowest core for two rows
+of six"). Channel B is 244.6 um tall, so that the wires leaving the centre
+gap spread east and west within it. Row S3's gaps carry its read data and
+the reference north. Each row's pin edge lies 0.3 um above a line of the
+global routing grid (7.2 um gcells), and row S3's macros start 0.48 um past
+one, so that no gcell at a pin edge or gap side is cut into a small share
+that global routing overfills (run record "Global routing at the straps and
+the macro gaps"). Placement blockages keep logic out of narrow channels
+beside macros, whose rows are removed too, so that no Metal1 rail brings the
+core grid's via stacks next to a memory's own grid. The floorplan script
+finds every macro and pin by query.
 
-The die is 2,702.4 by 1,803.1 um with a core of 2,622.7 by 1,750.1 um, sized
-at 63% utilization from the plan's 1.8 mm2 of cells. The final layout holds
-1.64 mm2 of cells, with the scan flip-flops, the clock tree and the repairs
-in, so the same outline gives 60%. At 63% that area gives a core 2,550 um
-wide, and two rows of six macros with their spacing and the 60 um centre gap
-need 2,617 um. Floorplans with five macro rows at that size were tried and
-overflowed global routing by 1,699 tracks and more, because the correlation
-feed gathers the read data of all eight channels from both ends of the die
-(run record "Five-row floorplan at 63% utilization"). The outline therefore
-stays, and the utilization target is open.
+The die is 2,659.7 by 1,772.8 um with a core of 2,580.0 by 1,719.9 um. The
+final layout of commit 3f77e5b held 1.64 mm2 of cells, with the scan
+flip-flops, the clock tree and the repairs in; at 63% with the macros that
+area gives a core 2,550 um wide, narrower than the 2,579 um that two rows of
+six macros with 4.8 um spacings and the 60 um centre gap need. The core is
+therefore the narrowest that holds the two rows, at 2,580 um, which gives
+about 61.3% utilization. Floorplans with five macro rows at 63% were tried
+and overflowed global routing by 1,699 tracks and more, because the
+correlation feed gathers the read data of all eight channels from both ends
+of the die (run record "Five-row floorplan at 63% utilization").
 
 The receive pins are on the south edge within channel A. The firing-code bus
 enters on the west edge and leaves on the east edge at the height of the
-control band. All other pins are on the north edge.
+control band. All other pins are on the north edge, in row N's gap: the
+clocks and resets at the centre, then east of them the scan pins, the APB
+and TAP pins and the sequencer link (the scan pins go west of the clocks
+where the gap leaves 40 um there).
 
 Routing and power
 -----------------

@@ -181,3 +181,8 @@ slow-corner window for all 22 memories at once, and a deeper tree adds skew
 and power for a bound whose purpose, hold at the memory inputs, is met with
 0.77% of the cell area in hold cells. The bound
 stays open in ``signoff/pending``.
+
+On the narrow core of commit f59eefb, whose tree stage reads the modes once
+(record "The narrowest core for two rows of six"), the final report (run
+``signoff-f59eefb``) gives 19 memories in the slow window (0.85 to 1.04 ns)
+and 0.32 to 0.37 ns at the fast corner.

@@ -80,3 +80,14 @@ eco-straps,2026-12-23,55ecc6f with every strap that ends within 10 um of the cor
 signoff-3f77e5b,2026-12-23,3f77e5b,whole sign-off (make signoff),0.332,,0.110,0,0,1643040,"PASS in 83 min; shift setup +0.430 ns; IR 0.74% at 147.1 mW; shift IR 0.411% and 0.514% at 35.41 mW; final clock lead 17 of 22 in the slow window (0.81 to 1.06 ns), 0.30 to 0.38 ns at fast; own targets open: utilization 59.5%, memory clock window"
 ci-clean-checkout-10,2026-12-23,3f77e5b,eco (CI flow),0.413,,0.110,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 28 min 23 s beside signoff-3f77e5b, exit 0; eco.def identical to the working build's and to signoff-3f77e5b's"
 ci-0bb8234,2026-12-23,0bb8234,eco (CI flow),0.413,,0.110,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 20 min 47 s, exit 0; mutants 29 of 30 and 20 of 20 (the early BIST done mutant now caught by tap_bist), coverage 99.54% of lines and 98.84% of branches; eco.def identical to signoff-3f77e5b's"
+narrow-a,2026-12-23,1c63356 with a 2580 um core and 4.8 um spacings in rows S1 and S2,route,-2.307,,0.043,14,0,1639397,"hold repair after the tree 2188 cells (2.01%): the modes read twice in the tree stage, and the first scenes time inputs from the clock source; input paths carried five delay cells"
+narrow-b,2026-12-23,narrow-a and the modes read again before hold repair,route,,,,11,,,"same 2188 hold cells: a second reading does not take the port budgets from the tree"
+narrow-c,2026-12-23,narrow-a with the modes read once after the tree,route,-0.196,,0.075,21,0,1624117,"hold cells after the tree 417 (0.27%); horizontal overflow in channel B east of the centre gap"
+narrow-c-eco,2026-12-23,narrow-c,eco,0.415,0.000,0.102,,0,,"ECO on the narrow core: 0 router violations"
+narrow-d,2026-12-23,narrow-c and channel B 21.6 um taller,route,0.082,,0.048,12,,1631044,"hold cells after the tree 351; vertical overflow at the mouths of the 4.8 um gaps"
+narrow-e,2026-12-23,narrow-d and the 4.8 um gaps of rows S1 and S2 closed to Metal2 to Metal4 (commit f59eefb),route,-0.086,-0.105,0.051,0,0,1619425,"hold cells after the tree 226 (0.18%)"
+narrow-e-eco,2026-12-23,f59eefb,eco,0.350,0.000,0.111,0,0,,"check-layout passes: utilization 61.3%, hold buffers 0.87%, 16 chains"
+signoff-1c63356,2026-12-23,1c63356,whole sign-off (make signoff),0.332,,0.110,0,0,1643040,"SIGNOFF PASS in 85 min on the layout of 3f77e5b with the bench of 0bb8234 (tap_bist counts the BIST done edge); sign-off figures identical to signoff-3f77e5b; mutants 29 of 30"
+ci-f59eefb,2026-12-23,f59eefb,floorplan (CI flow),,,,,,,"make ci from a clean checkout with an empty HOME at THREADS=6, exit 2 in 27 min: the placement-stage floorplan check failed utilization at 59.7% (the row had left the pending list); the utilization row came back in 28dbaf9"
+signoff-f59eefb,2026-12-23,f59eefb,own checks (make signoff),0.350,,0.111,0,0,1633000,"make signoff from a clean checkout: GDS, check-layout (utilization 61.3%) and make clock-final (19 of 22 in the slow window, 0.85 to 1.04 ns; 0.32 to 0.37 ns at fast) passed; stopped at the clock report's failing case, whose copy of the pending list was empty; the sign-off command did not run"
+ci-2-f59,2026-12-23,28dbaf9,eco (CI flow),0.350,,0.111,0,0,1633000,"make ci from a clean checkout with an empty HOME at THREADS=6 in 27 min, exit 0; utilization 59.7% at placement (pending) and 61.3% routed, hold buffers 0.87%; eco.def identical to signoff-f59eefb's"

@@ -261,3 +261,25 @@ Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate lev
 signoff-55ecc6f        +0.397     +0.109    pass           0     pass   pass           1.56%
 signoff-3f77e5b        +0.332     +0.110    pass           0     pass   pass           0.74%
 ====================== ========== ========= ============== ===== ====== ============== ==========
+
+Bench of commit 0bb8234 and the narrow core
+-------------------------------------------
+
+``signoff-1c63356`` is ``make signoff`` from a clean checkout of commit
+1c63356: the layout of commit 3f77e5b with the bench that counts the BIST
+done edge. It took 85 minutes and gave SIGNOFF PASS with the figures of
+``signoff-3f77e5b`` (setup +0.332 ns, hold +0.110 ns, IR 0.74%); the
+gate-level runs of ``tap_bist`` passed on both netlists.
+
+``signoff-f59eefb`` is ``make signoff`` from a clean checkout of commit
+f59eefb, the narrow core (run record "The narrowest core for two rows of
+six"). It built every stage to GDS, passed the layout checks (utilization
+61.3%, hold buffers 0.87%, no overflow, no router violation, no negative
+slack in the flow's six scenes) and wrote the memory clock report (19 of 22
+in the slow window, 0.85 to 1.04 ns; 0.32 to 0.37 ns at the fast corner).
+It then stopped at that report's failing case, which removes the
+``memory_clock_lead`` row from a copy of the pending list: with that row the
+only one, the copy came out empty and its ``grep -v`` returned 1. Commit
+28dbaf9 put the utilization row back, and continuous integration of it
+(``ci-2-f59``) passed in 27 minutes with the same ECO database. The sign-off
+command has not run on the narrow core.
