@@ -91,3 +91,4 @@ signoff-1c63356,2026-12-23,1c63356,whole sign-off (make signoff),0.332,,0.110,0,
 ci-f59eefb,2026-12-23,f59eefb,floorplan (CI flow),,,,,,,"make ci from a clean checkout with an empty HOME at THREADS=6, exit 2 in 27 min: the placement-stage floorplan check failed utilization at 59.7% (the row had left the pending list); the utilization row came back in 28dbaf9"
 signoff-f59eefb,2026-12-23,f59eefb,own checks (make signoff),0.350,,0.111,0,0,1633000,"make signoff from a clean checkout: GDS, check-layout (utilization 61.3%) and make clock-final (19 of 22 in the slow window, 0.85 to 1.04 ns; 0.32 to 0.37 ns at fast) passed; stopped at the clock report's failing case, whose copy of the pending list was empty; the sign-off command did not run"
 ci-2-f59,2026-12-23,28dbaf9,eco (CI flow),0.350,,0.111,0,0,1633000,"make ci from a clean checkout with an empty HOME at THREADS=6 in 27 min, exit 0; utilization 59.7% at placement (pending) and 61.3% routed, hold buffers 0.87%; eco.def identical to signoff-f59eefb's"
+ci-415e371,2026-12-24,415e371,eco (CI flow),0.350,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 17 min, exit 0; eco.def identical to ci-2-f59 and signoff-f59eefb"
