@@ -66,9 +66,11 @@ set early_fast 0.4
 # keep 0.4 ns at the fast corner. Put a chain of small buffers and a strong
 # buffer between each gate and its register tree, and feed the memory
 # branches from strong buffers of their own on the gate's output, so that
-# their wires load no register path. Lightly loaded small buffers keep about
-# half of their slow-corner delay at the fast corner, a delay cell only 0.37
-# of it, and the lead at the fast corner is what that part keeps.
+# their wires load no register path. The lead at the fast corner is what
+# that part keeps: in the kit's Liberty views buffers and delay cells keep
+# 0.40 to 0.43 of their slow-corner delay, and the derates, late at the slow
+# corner and early at the fast one, make that about 0.36 (run record "Memory
+# clock taps").
 set tree_stage sg13g2_buf_1
 set tree_stages 4
 proc move_loads {from to} {

@@ -43,20 +43,40 @@ proc report_clock_arrivals {path} {
     puts $channel [format "\n%d of %d memories outside %.1f to %.1f ns early at the slow corner or under %.1f ns at the fast corner\n" \
         $failing $count $early_low $early_high $early_fast]
 
-    # Flip-flop arrivals by clock, both corners, the memories left out
-    puts $channel [format "%-8s %-6s %7s %8s %8s %8s %8s" clock corner sinks min_ns mean_ns max_ns skew_ns]
+    # Flip-flop arrivals by clock, both corners, the memories left out. A
+    # pin's arrival is the earliest or latest over every clock that reaches
+    # it, in any mode, so registers that more than one clock reaches are
+    # counted apart and left out of the spread: the pclk registers, which the
+    # scan-mode clock multiplexer gives a clk group clock in the test modes.
+    set clocks_of [dict create]
     foreach clock {clk pclk tck} {
-        set cells [lsearch -all -inline -not -exact [lmap cell [all_registers -rise_clock $clock -edge_triggered] {
-            expr {[get_property $cell ref_name] eq $memory ? "" : $cell}
-        }] ""]
+        foreach cell [all_registers -rise_clock $clock -edge_triggered] {
+            dict lappend clocks_of [get_full_name $cell] $clock
+        }
+    }
+    puts $channel [format "%-8s %-6s %7s %8s %8s %8s %8s %7s" clock corner sinks min_ns mean_ns max_ns skew_ns shared]
+    foreach clock {clk pclk tck} {
+        set cells {}
+        set shared 0
+        foreach cell [all_registers -rise_clock $clock -edge_triggered] {
+            if {[get_property $cell ref_name] eq $memory} continue
+            if {[llength [dict get $clocks_of [get_full_name $cell]]] > 1} {
+                incr shared
+                continue
+            }
+            lappend cells $cell
+        }
         set pins [get_pins -quiet -of_objects $cells -filter "is_register_clock"]
-        if {![llength $pins]} continue
+        if {![llength $pins]} {
+            puts $channel [format "%-8s %-6s %7d %8s %8s %8s %8s %7d" $clock both 0 - - - - $shared]
+            continue
+        }
         foreach corner {slow fast} {
             set times [lmap pin $pins { arrival $pin $corner }]
             set low [tcl::mathfunc::min {*}$times]
             set high [tcl::mathfunc::max {*}$times]
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            puts $channel [format "%-8s %-6s %7d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+            puts $channel [format "%-8s %-6s %7d %8.3f %8.3f %8.3f %8.3f %7d" $clock $corner [llength $times] $low $mean $high [expr {$high - $low}] $shared]
         }
     }
     close $channel
