@@ -5,6 +5,10 @@ source flow/router_check.tcl
 set out $::env(FLOW_OUTPUT)
 set ::clock_tree_built 1
 source flow/modes.tcl
+set rules $platform/rcx_patterns.rules
+
+# Memory clock branches trimmed to the slow-corner window on extracted wires
+source flow/clock_trim.tcl
 
 # Cells before the repair
 set before [dict create]
@@ -14,7 +18,6 @@ foreach inst [$block getInsts] {
 
 # Repair setup, hold and limits on extracted wires, routing each round
 # incrementally. A round that makes timing worse is taken back.
-set rules $platform/rcx_patterns.rules
 # Sign-off extracts 12% more capacitance at the slow corner than these rules
 # give, and on long wires behind small cells its delays run further ahead.
 # The BIST compare into u_mbist.fail timed +0.294 ns here and +0.031 ns there

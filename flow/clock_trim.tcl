@@ -1,0 +1,101 @@
+# Memory clock trim on the routed layout
+#
+# The clock tree stage sets each memory's branch on wires estimated from the
+# placement. Routed and extracted, the leads move by -0.03 to +0.05 ns (run
+# signoff-5f1ea34: 0.88 to 0.99 ns at the tree stage, 0.85 to 1.04 ns on the
+# final layout), so a few memories end above the slow-corner window of the
+# specification's section "Memories". Here, on the extracted wires of the
+# routed layout, each memory whose lead lies outside the window, less a
+# margin for the rerouted nets, gets the buffer that drives its clock pins
+# changed for the cell that brings the lead highest inside the narrowed
+# window: the highest keeps the most lead at the fast corner. The changed
+# cells are then placed and their nets routed again in detail. The trim
+# writes clock_trim.rpt; the memory clock report of the final layout (make
+# clock-final) judges the window.
+#
+# Sourced by flow/eco.tcl with the modes read and $rules, $out set.
+
+source flow/report_clock.tcl
+source tools/edits.tcl
+set early_low 0.8
+set early_high 1.0
+set early_fast 0.4
+
+# Window that the trim aims at, and the cells it may put on a branch
+set trim_margin 0.01
+set trim_low [expr {$early_low + 2 * $trim_margin}]
+set trim_high [expr {$early_high - 2 * $trim_margin}]
+set trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+set_mode func
+extract_parasitics -for_timing -ext_model_file $rules
+
+proc memory_leads {macro} {
+    set name [string map {\\ {}} [$macro getName]]
+    set slow [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}]
+    set fast [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]
+    return [list $slow $fast]
+}
+
+set channel [open $out/clock_trim.rpt w]
+puts $channel "# Memory clock trim on the routed layout (flow/clock_trim.tcl)"
+puts $channel [format "# aim %.2f to %.2f ns early at the slow corner; trimmed where outside %.2f to %.2f" \
+    $trim_low $trim_high [expr {$early_low + $trim_margin}] [expr {$early_high - $trim_margin}]]
+puts $channel [format "%-34s %-22s %-22s %7s %7s %7s %7s" memory cell_before cell_after slow_bef fast_bef slow_aft fast_aft]
+
+open_edits
+set trimmed 0
+set memories 0
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $memory} continue
+    incr memories
+    set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]
+    set buffer [$block findInst memory_clock_buffer_$name]
+    if {$buffer eq "NULL"} { error "clock_trim: no clock buffer memory_clock_buffer_$name" }
+    set buffer_name [$buffer getName]
+    set before [[$buffer getMaster] getName]
+    lassign [memory_leads $macro] slow fast
+    set row [list [string map {\\ {}} [$macro getName]] $before]
+    if {$slow >= $early_low + $trim_margin && $slow <= $early_high - $trim_margin} {
+        puts $channel [format "%-34s %-22s %-22s %7.3f %7.3f %7s %7s" {*}$row - $slow $fast - -]
+        continue
+    }
+    # Try each cell and keep the one with the highest lead inside the aim,
+    # or, if none lands there, the one nearest to it
+    set best ""
+    foreach cell $trim_cells {
+        replace_cell $buffer_name $cell
+        lassign [memory_leads $macro] try_slow try_fast
+        set inside [expr {$try_slow >= $trim_low && $try_slow <= $trim_high}]
+        set miss [expr {max($trim_low - $try_slow, 0) + max($try_slow - $trim_high, 0)}]
+        set score [expr {$inside ? -$try_slow : 10 + $miss}]
+        puts "clock_trim: $buffer_name as $cell, [format {%.3f ns early at slow, %.3f at fast} $try_slow $try_fast]"
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $cell] }
+    }
+    set after [lindex $best 1]
+    replace_cell $buffer_name $after
+    lassign [memory_leads $macro] new_slow new_fast
+    puts $channel [format "%-34s %-22s %-22s %7.3f %7.3f %7.3f %7.3f" {*}$row $after $slow $fast $new_slow $new_fast]
+    if {$after ne $before} { incr trimmed }
+}
+if {$memories != 22} { error "clock_trim: found $memories memories, not 22" }
+
+# Place the changed cells and route their nets again
+set result [route_edits $rules $out/drc_trim.rpt]
+puts "clock_trim: $trimmed of $memories branches trimmed, routed again: $result"
+puts $channel "\n$trimmed of $memories branch buffers changed"
+
+# Leads on the rerouted wires
+set outside 0
+puts $channel "\nAfter routing the changed nets again:"
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $memory} continue
+    lassign [memory_leads $macro] slow fast
+    set verdict [expr {$slow >= $early_low && $slow <= $early_high ? "inside" : "OUTSIDE"}]
+    if {$verdict ne "inside"} { incr outside }
+    puts $channel [format "%-34s %7.3f %7.3f  %s" [string map {\\ {}} [$macro getName]] $slow $fast $verdict]
+}
+puts $channel "\n$outside of $memories memories outside $early_low to $early_high ns early at the slow corner"
+close $channel
+puts "clock_trim: $outside of $memories memories outside the slow-corner window, see $out/clock_trim.rpt"
