@@ -186,3 +186,67 @@ On the narrow core of commit f59eefb, whose tree stage reads the modes once
 (record "The narrowest core for two rows of six"), the final report (run
 ``signoff-f59eefb``) gives 19 memories in the slow window (0.85 to 1.04 ns)
 and 0.32 to 0.37 ns at the fast corner.
+
+Trim on the routed layout
+-------------------------
+
+Runs ``signoff-5f1ea34`` and ``trim-5f1ea34``. The tree stage trims each
+branch on wires estimated from the placement. In ``signoff-5f1ea34`` (``make
+signoff`` of commit 5f1ea34, the narrow core) the tree stage put all 22
+memories at 0.883 to 0.993 ns, and the final report on extracted wires read
+0.852 to 1.037 ns: routing moved the leads by -0.03 to +0.05 ns, and banks 5
+and 6 and table 3 ended above 1.0 ns (1.022, 1.037 and 1.004 ns).
+
+The routed repair now starts with a trim (``flow/clock_trim.tcl``, sourced by
+``flow/eco.tcl``). On the extracted wires of the routed layout it reads each
+memory's lead as the clock report does, and where the slow-corner lead lies
+outside 0.81 to 0.99 ns it tries each of eight cells on the buffer that drives
+the memory's clock pins (``sg13g2_buf_16`` to ``sg13g2_buf_1`` and the three
+delay cells), keeps the one that puts the lead highest inside 0.82 to
+0.98 ns, since the highest keeps the most lead at the fast corner, and has
+the changed cells placed and their nets routed again in detail before the
+repair (``tools/edits.tcl``). Run ``trim-5f1ea34`` took the route stage of
+``signoff-5f1ea34`` through the new ECO stage, fill and ``make clock-final``
+at four threads. Per cell, bank 6's buffer gave::
+
+    sg13g2_buf_16 1.029   sg13g2_buf_8 1.037   sg13g2_buf_4 1.010
+    sg13g2_buf_2 1.029    sg13g2_buf_1 1.024   sg13g2_dlygate4sd1_1 0.912
+    sg13g2_dlygate4sd2_1 0.830               sg13g2_dlygate4sd3_1 0.526
+
+(ns early at the slow corner). Table 3's trials show what the fast bound
+asks: with ``sg13g2_buf_4`` it would lead by 1.101 ns at the slow corner and
+0.405 ns at the fast one, with ``sg13g2_buf_16`` by 1.122 and 0.412 ns, so
+0.4 ns at the fast corner comes only with about 1.1 ns at the slow one,
+above the slow window. The buffers differ by under 0.03 ns at this
+light load, and the first delay cell takes about 0.1 ns more than the
+slowest of them, so a branch just above the window drops well inside it.
+
+=================== ====================== ============ =============
+Memory              Cell                   Slow (ns)    Fast (ns)
+=================== ====================== ============ =============
+bank 0              buf_8 to buf_4         0.998, 0.970 0.358, 0.346
+bank 5              buf_8 to dlygate4sd1   1.022, 0.896 0.374, 0.329
+bank 6              buf_8 to dlygate4sd1   1.037, 0.911 0.374, 0.329
+bank 7              buf_8 to buf_1         0.993, 0.973 0.357, 0.350
+table 3             dlygate4sd1 to sd2     0.999, 0.925 0.368, 0.335
+=================== ====================== ============ =============
+
+The first figure of each pair is before the trim, the second on the final
+layout. The rerouted nets moved the leads by at most 0.005 ns, and the final
+report gives all 22 memories in the slow window, 0.851 to 0.985 ns, and
+0.320 to 0.360 ns at the fast corner. The trim costs the five memories 0.01
+to 0.045 ns of fast-corner lead, so the fast bound stays open, as the
+section above explains. The routed repair then added 1,453 cells against
+1,406 without the trim (hold cells 0.90% of the cell area against 0.87%),
+with setup at +0.339 ns against +0.350 ns and hold at +0.111 ns, and no
+router violation. ``make signoff`` of commit 49dbc10 (run
+``signoff-49dbc10``) built the same ECO database and gave the same clock
+report, and the sign-off command passed it (record "Whole sign-off runs").
+
+The same report also showed ``clk`` spreading by 0.612 ns at the fast corner.
+Its earliest arrival, 0.298 ns, was that of the 93 ``pclk`` registers, which
+the scan-mode clock multiplexer gives a ``clk`` group clock in the test
+modes, so that their pins carry both clocks and the arrival property takes
+the earliest of them. The report now counts such registers apart; without
+them ``clk`` spreads by 0.207 ns at the slow corner and 0.076 ns at the fast
+corner.

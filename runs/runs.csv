@@ -92,3 +92,8 @@ ci-f59eefb,2026-12-23,f59eefb,floorplan (CI flow),,,,,,,"make ci from a clean ch
 signoff-f59eefb,2026-12-23,f59eefb,own checks (make signoff),0.350,,0.111,0,0,1633000,"make signoff from a clean checkout: GDS, check-layout (utilization 61.3%) and make clock-final (19 of 22 in the slow window, 0.85 to 1.04 ns; 0.32 to 0.37 ns at fast) passed; stopped at the clock report's failing case, whose copy of the pending list was empty; the sign-off command did not run"
 ci-2-f59,2026-12-23,28dbaf9,eco (CI flow),0.350,,0.111,0,0,1633000,"make ci from a clean checkout with an empty HOME at THREADS=6 in 27 min, exit 0; utilization 59.7% at placement (pending) and 61.3% routed, hold buffers 0.87%; eco.def identical to signoff-f59eefb's"
 ci-415e371,2026-12-24,415e371,eco (CI flow),0.350,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 17 min, exit 0; eco.def identical to ci-2-f59 and signoff-f59eefb"
+ci-5f1ea34,2026-12-24,5f1ea34,eco (CI flow),0.350,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 25 min, exit 0; eco.def identical to signoff-5f1ea34's"
+signoff-5f1ea34,2026-12-24,5f1ea34,whole sign-off (make signoff),0.278,,0.111,0,0,1633100,"SIGNOFF PASS in 68 min on the narrow core, 28 checks; shift setup +0.942 ns; IR 0.63% VDD and 0.70% VSS at 145.7 mW; shift IR 0.338% and 0.463% at 34.97 mW; memory clock 19 of 22 in the slow window (0.852 to 1.037 ns), 0.320 to 0.374 ns fast"
+trim-5f1ea34,2026-12-24,route stage of signoff-5f1ea34 with the memory clock trim of 49dbc10,eco,0.339,,0.111,0,0,,"at four threads; 5 of 22 memory clock buffers changed, routed again with no violation; final clock report 22 of 22 in the slow window (0.851 to 0.985 ns), 0.320 to 0.360 ns fast; hold cells 1,636 (0.90%)"
+ci-49dbc10,2026-12-24,49dbc10,eco (CI flow),0.339,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 28 min, exit 0; eco.def identical to trim-5f1ea34's"
+signoff-49dbc10,2026-12-24,49dbc10,whole sign-off (make signoff),0.278,,0.111,0,0,1633510,"SIGNOFF PASS in 85 min, 28 checks; shift setup +0.942 ns; IR 0.63% VDD and 0.70% VSS at 145.65 mW; shift IR 0.339% and 0.464% at 34.97 mW; memory clock 22 of 22 in the slow window (0.851 to 0.985 ns), 0.320 to 0.360 ns fast; eco.def identical to ci-49dbc10's"

@@ -283,3 +283,66 @@ only one, the copy came out empty and its ``grep -v`` returned 1. Commit
 28dbaf9 put the utilization row back, and continuous integration of it
 (``ci-2-f59``) passed in 27 minutes with the same ECO database. The sign-off
 command has not run on the narrow core.
+
+The narrow core signed off, and the memory clock trim
+-----------------------------------------------------
+
+``signoff-5f1ea34`` is ``make signoff`` from a clean checkout of commit
+5f1ea34 with an empty ``HOME``, at eight threads: the narrow core of commit
+f59eefb. It took 68 minutes, 53 of them in the sign-off command, whose
+design rule check ran last, and gave::
+
+    PASS  lvs          10 of 10 items passed, 927 s
+    PASS  power        5 of 5 items passed, 1037 s
+    PASS  gatesim      24 of 24 items passed, 1227 s
+    PASS  ir           2 of 2 items passed, 1273 s
+    PASS  mutants      2 of 2 items passed, 1451 s
+    PASS  drc          3 of 3 items passed, 3197 s
+    SIGNOFF PASS lacebark_tce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.278 ns in ``func`` and ``bist`` and +0.942 ns in
+``shift`` at the slow corner, hold +0.111 ns at the fast corner in every
+mode. Power in the workload's window is 145.7 mW, and IR drop 0.63%
+(7.6 mV) on VDD and 0.70% (8.4 mV) on VSS. The closed Metal2 to Metal4 gaps
+of rows S1 and S2 passed the design rule check with no marker. The flow's
+extraction gave the same layout +0.350 ns, so the 0.07 ns between the two
+extractions (Known limits in the README) holds on the narrow core. The scan
+shift IR (``make shift-ir``) is 0.338% on VDD and 0.463% on VSS at
+34.97 mW. The memory clock report of the final layout had 19 of 22
+memories in the slow-corner window (0.852 to 1.037 ns), which led to the
+trim of the routed repair (record "Memory clock taps", section "Trim on the
+routed layout"). Continuous integration of the same commit (``ci-5f1ea34``,
+six threads) passed in 25 minutes with an ECO database identical to this
+run's.
+
+``signoff-49dbc10`` is ``make signoff`` from a clean checkout of commit
+49dbc10, which adds that trim, with an empty ``HOME`` at eight threads. Its
+ECO database is identical to that of continuous integration of the same
+commit (``ci-49dbc10``, six threads) and of run ``trim-5f1ea34`` (four
+threads). It took 85 minutes, 67 of them in the sign-off command, whose
+design rule check took 4,042 s, and gave::
+
+    PASS  lvs          10 of 10 items passed, 1514 s
+    PASS  gatesim      24 of 24 items passed, 1669 s
+    PASS  mutants      2 of 2 items passed, 1904 s
+    PASS  rtl          7 of 7 items passed, 2062 s
+    PASS  drc          3 of 3 items passed, 4042 s
+    SIGNOFF PASS lacebark_tce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.278 ns in ``func`` and ``bist`` and +0.942 ns in
+``shift`` at the slow corner, hold +0.111 ns at the fast corner in every
+mode, power 145.65 mW in the window, and IR drop 0.63% (7.6 mV) on VDD and
+0.70% (8.4 mV) on VSS. The scan shift IR is 0.339% on VDD and 0.464% on VSS
+at 34.97 mW, and the memory clock report has all 22 memories in the slow
+window (0.851 to 0.985 ns) and 0.320 to 0.360 ns at the fast corner. The
+five changed branch buffers moved the sign-off command's setup and hold
+slack by under 1 ps. Utilization (61.3% routed) and the fast-corner memory clock bound
+stay open in ``signoff/pending``.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-1c63356        +0.332     +0.110    pass           0     pass   pass           0.74%
+signoff-5f1ea34        +0.278     +0.111    pass           0     pass   pass           0.63%
+signoff-49dbc10        +0.278     +0.111    pass           0     pass   pass           0.63%
+====================== ========== ========= ============== ===== ====== ============== ==========
