@@ -75,6 +75,11 @@ set row_s3 [pin_edge [expr {$row_s2 + $macro_height + $channel_b}]]
 set lanes_bottom [expr {$row_s3 + $macro_height}]
 set control_bottom [expr {$lanes_bottom + $lane_band}]
 set row_n [pin_edge [expr {$margin_y + $core_height - $macro_height}]]
+# Rounded to the nearest grid line, row N can stand above the core's top
+# (a core 1,697.2 um tall put it 1 um above); it then goes one gcell down.
+if {$row_n + $macro_height > $margin_y + $core_height} {
+    set row_n [expr {$row_n - $gcell}]
+}
 puts [format "floorplan: macro rows at y %.2f, %.2f, %.2f and %.2f um" $row_s1 $row_s2 $row_s3 $row_n]
 puts [format "floorplan: lane band %.1f um, control band %.2f to %.2f um" $lane_band $control_bottom $row_n]
 
