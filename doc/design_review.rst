@@ -130,8 +130,9 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - high
      - Receive pins land in channel A. The outline comes from the placed area
        with scan flip-flops, and the core is at least 2,560 um wide.
-     - floorplan check, run record "Five-row floorplan at 63% utilization"
-     - receive pins pass; open: at 63% the placed area gives 2,550 um, so the core is the narrowest for two rows of six (2,580 um), at 61.3% on the routed layout and 59.7% at placement (signoff-49dbc10)
+     - floorplan check, run records "Five-row floorplan at 63% utilization"
+       and "Two rows of six at 63% utilization"
+     - receive pins pass; open: at 63% the placed area gives 2,550 um, so the core is the narrowest for two rows of six (2,580 um), at 61.3% on the routed layout and 59.7% at placement (signoff-49dbc10); two rows of six in a 2,545.9 um core with a 38.4 um centre gap overflowed global routing by 3 tracks or more (u63-a to u63-o)
    * - R13
      - A memory clock 0.4 to 0.7 ns early failed input hold on 3,300 pins at
        the slow corner, about 3% of cell area in delay cells.

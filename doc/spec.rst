@@ -888,7 +888,12 @@ therefore the narrowest that holds the two rows, at 2,580 um, which gives
 about 61.3% utilization. Floorplans with five macro rows at 63% were tried
 and overflowed global routing by 1,699 tracks and more, because the
 correlation feed gathers the read data of all eight channels from both ends
-of the die (run record "Five-row floorplan at 63% utilization").
+of the die (run record "Five-row floorplan at 63% utilization"). Two rows
+of six in the 2,545.9 um core that 63% gives, with 1.92 um between the
+macros (the least that the kit's NWell spacing allows, since each macro's
+NWell and Metal3 reach its side edges) and a 38.4 um centre gap, overflowed
+global routing in the gap by 3 tracks or more in fifteen runs (run record
+"Two rows of six at 63% utilization").
 
 The receive pins are on the south edge within channel A. The firing-code bus
 enters on the west edge and leaves on the east edge at the height of the

@@ -97,3 +97,20 @@ signoff-5f1ea34,2026-12-24,5f1ea34,whole sign-off (make signoff),0.278,,0.111,0,
 trim-5f1ea34,2026-12-24,route stage of signoff-5f1ea34 with the memory clock trim of 49dbc10,eco,0.339,,0.111,0,0,,"at four threads; 5 of 22 memory clock buffers changed, routed again with no violation; final clock report 22 of 22 in the slow window (0.851 to 0.985 ns), 0.320 to 0.360 ns fast; hold cells 1,636 (0.90%)"
 ci-49dbc10,2026-12-24,49dbc10,eco (CI flow),0.339,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 28 min, exit 0; eco.def identical to trim-5f1ea34's"
 signoff-49dbc10,2026-12-24,49dbc10,whole sign-off (make signoff),0.278,,0.111,0,0,1633510,"SIGNOFF PASS in 85 min, 28 checks; shift setup +0.942 ns; IR 0.63% VDD and 0.70% VSS at 145.65 mW; shift IR 0.339% and 0.464% at 34.97 mW; memory clock 22 of 22 in the slow window (0.851 to 0.985 ns), 0.320 to 0.360 ns fast; eco.def identical to ci-49dbc10's"
+u63-a,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.254,,0.035,9,130,,"1.92 um spacings, 38.4 um centre gap, channel B 244.6 um; overflow in the centre gap"
+u63-b,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.252,,0.032,6,0,,"as u63-a with channel B 259.0 um; gap 5, channel B 1"
+u63-c,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.222,,0.008,10,0,,"as u63-a with 0.96 um spacings (gap 42.2 um); gap 7, channel B 1, control band 2"
+u63-d,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.678,,0.026,16,164,,"as u63-b, gap's Metal2 and Metal4 kept 30% from the global router"
+u63-e,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.643,,0.034,15,210,,"as u63-d at 45%"
+u63-f,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.272,,0.015,16,122,,"as u63-d with a landing area 600 um wide"
+u63-g,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.277,,0.026,7,0,,"as u63-b with TopMetal1 straps 6 um wide"
+u63-h,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.196,,0.049,3,0,,"as u63-b with TopMetal1 straps 8 um wide; gap 1, channel B 2"
+u63-i,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.185,,0.005,7,0,,"as u63-g with channel B 244.6 um"
+u63-j,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.593,,0.052,3,88,,"as u63-h with 2.88 um spacings in the west groups (gap 36.5 um)"
+u63-k,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-1.101,,0.054,4,160,,"as u63-h with a landing area 150 um tall"
+u63-l,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.62,,0.039,10,139,,"as u63-j and u63-k"
+u63-m,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-0.162,,0.048,42,40,,"as u63-h, gap's Metal2 and Metal4 kept 0% from the global router"
+u63-n,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-1.037,,0.024,50,126,,"as u63-b, the same"
+u63-o,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-1.409,,0.057,56,98,,"as u63-k, the same"
+u63-h-final,2026-12-24,u63-h,final,0.065,,0.100,3,0,1633000,"routed repair at three threads: 393 hold cells (0.28%), utilization 61.6% placed and 63.0% routed; the floorplan check failed the 38.4 um centre gaps, a VSS supply pin and the overflow"
+ci-c939182,2026-12-24,c939182,eco (CI flow),0.339,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 23 min, exit 0; floorplan.def and eco.def identical to signoff-49dbc10's"
