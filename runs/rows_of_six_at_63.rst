@@ -104,12 +104,14 @@ The best run, repaired
 393 hold cells (0.28% of the cell area) and no router violation. The
 floorplan check read 61.6% utilization at placement and 63.0% on the
 repaired layout, and failed the 38.4 um centre gaps against the plan's 60
-um, a VSS supply pin whose shapes follow the narrower straps, and the
-3 tracks of overflow. The worst path ran inside lane 0, from its reference
+um, the VSS supply pins ("6 shapes on TopMetal1"; the cause was not
+looked into, since the run was not taken further), and the 3 tracks of
+overflow. The worst path ran inside lane 0, from its reference
 register to a product register, with the capture clock 0.29 ns earlier
 than the launch clock. The committed layout's routed repair reached +0.339
-ns, which was +0.278 ns at sign-off; +0.065 ns in the flow would leave
-little or nothing there.
+ns, which sign-off read as +0.278 ns; with the same difference, +0.065 ns
+in the flow would be about 0 ns at sign-off. Sign-off was not run on this
+layout.
 
 Decision
 --------
