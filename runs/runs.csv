@@ -114,3 +114,4 @@ u63-n,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63
 u63-o,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63% utilization"),route,-1.409,,0.057,56,98,,"as u63-k, the same"
 u63-h-final,2026-12-24,u63-h,final,0.065,,0.100,3,0,1633000,"routed repair at three threads: 393 hold cells (0.28%), utilization 61.6% placed and 63.0% routed; the floorplan check failed the 38.4 um centre gaps, a VSS supply pin and the overflow"
 ci-c939182,2026-12-24,c939182,eco (CI flow),0.339,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 23 min, exit 0; floorplan.def and eco.def identical to signoff-49dbc10's"
+ci-ae33c84,2026-12-24,ae33c84,eco (CI flow),0.339,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8, exit 0; eco.def identical to signoff-49dbc10's"
