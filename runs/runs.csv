@@ -115,3 +115,11 @@ u63-o,2026-12-24,31e0f6f at a 2545.92 um core (run record "Two rows of six at 63
 u63-h-final,2026-12-24,u63-h,final,0.065,,0.100,3,0,1633000,"routed repair at three threads: 393 hold cells (0.28%), utilization 61.6% placed and 63.0% routed; the floorplan check failed the 38.4 um centre gaps, a VSS supply pin and the overflow"
 ci-c939182,2026-12-24,c939182,eco (CI flow),0.339,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 23 min, exit 0; floorplan.def and eco.def identical to signoff-49dbc10's"
 ci-ae33c84,2026-12-24,ae33c84,eco (CI flow),0.339,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8, exit 0; eco.def identical to signoff-49dbc10's"
+b63-b,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-1.06,,0.135,5,,,"strips along the pin edges of rows S1 and S2; 635 nets cross the rows"
+b63-d,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.114,,,91,,,"receive pins below their logic; overflow in channel A"
+b63-k,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.544,,0.214,8,,,"channel A 90.72 um; overflow in the centre gap"
+b63-n,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.526,,0.167,11,124,,"capture slices fenced, 10 um straps; 713 nets cross the rows"
+b63-n-eco,2026-12-24,b63-n,eco,0.419,0.000,0.111,11,136,1637000,"routed repair; utilization 63.1% routed; layout check failed centre gap, VSS pins, overflow and router violations"
+b63-o,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.244,,0.162,8,,,"straps clear of the centre gap"
+b63-s,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.109,,0.133,10,,,"6 um straps, 3.36 um spacings in the west groups"
+b63-t,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.131,,0.175,9,,,"6 um straps, 1.92 um spacings"
