@@ -127,11 +127,19 @@ $(BUILD)/final/gds.$(GDS_KEY): | $(BUILD)/final/done.$(FINAL_KEY)
 	    2>&1 | tee $(BUILD)/final/gds.log
 	touch $@
 
-# Memory clock lead at both corners on the final layout, extracted
-CLOCK_FINAL_KEY := $(call key,flow/setup.tcl flow/modes.tcl flow/report_clock.tcl flow/clock_final.tcl signoff/pending $(CONSTRAINTS),$(FINAL_KEY))
+# Memory clock lead at both corners on the final layout, each corner in a
+# session of its own on the wires that sign-off extracts
+CLOCK_FINAL_KEY := $(call key,flow/parasitics.tcl flow/report_clock.tcl flow/clock_final.tcl flow/clock_final.py signoff/pending $(CONSTRAINTS),$(FINAL_KEY))
 $(BUILD)/final/clock.$(CLOCK_FINAL_KEY): | $(BUILD)/final/done.$(FINAL_KEY)
-	rm -f $(@D)/clock.*
-	FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_OUTPUT=$(@D) $(PNR) flow/clock_final.tcl 2>&1 | tee $(@D)/clock_final.log
+	rm -f $(@D)/clock.* $(@D)/clock_slow.txt $(@D)/clock_fast.txt
+	for corner in slow fast; do \
+	    echo "clock-final: arrivals at the $$corner corner"; \
+	    CLOCK_CORNER=$$corner FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_OUTPUT=$(@D) \
+	        $(PNR) flow/clock_final.tcl > $(@D)/clock_final_$$corner.log 2>&1 || { tail -5 $(@D)/clock_final_$$corner.log; exit 1; }; \
+	    tail -1 $(@D)/clock_final_$$corner.log; \
+	done
+	python3 flow/clock_final.py --slow $(@D)/clock_slow.txt --fast $(@D)/clock_fast.txt --memories 22 \
+	    --pending signoff/pending --report $(@D)/clock_final.rpt 2>&1 | tee $(@D)/clock_final.log
 	touch $@
 clock-final: $(BUILD)/final/clock.$(CLOCK_FINAL_KEY)
 	@cat $(BUILD)/final/clock_final.rpt
@@ -140,8 +148,9 @@ clock-final: $(BUILD)/final/clock.$(CLOCK_FINAL_KEY)
 test-clock-final: clock-final
 	rm -rf $(BUILD)/final/clock_test && mkdir -p $(BUILD)/final/clock_test
 	grep -v '^memory_clock_lead' signoff/pending > $(BUILD)/final/clock_test/pending
-	if CLOCK_PENDING=$(BUILD)/final/clock_test/pending FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_OUTPUT=$(BUILD)/final/clock_test \
-	    $(PNR) flow/clock_final.tcl > $(BUILD)/final/clock_test/clock_final.log 2>&1; then \
+	if python3 flow/clock_final.py --slow $(BUILD)/final/clock_slow.txt --fast $(BUILD)/final/clock_fast.txt --memories 22 \
+	    --pending $(BUILD)/final/clock_test/pending --report $(BUILD)/final/clock_test/clock_final.rpt \
+	    > $(BUILD)/final/clock_test/clock_final.log 2>&1; then \
 	    tail -3 $(BUILD)/final/clock_test/clock_final.log; echo "test-clock-final: FAIL, the report passed without the pending row"; exit 1; \
 	fi
 	grep -F "memory_clock_lead is not in" $(BUILD)/final/clock_test/clock_final.log

@@ -11,7 +11,7 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corne
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 
 # The views are redone when the final layout or their scripts change
-HANDOFF_KEY := $(call key,flow/setup.tcl flow/modes.tcl flow/handoff.tcl $(CONSTRAINTS),$(FINAL_KEY))
+HANDOFF_KEY := $(call key,flow/setup.tcl flow/modes.tcl flow/parasitics.tcl flow/handoff.tcl $(CONSTRAINTS),$(FINAL_KEY))
 LIBERTY_KEY := $(call key,flow/handoff_liberty.tcl $(CONSTRAINTS),$(HANDOFF_KEY))
 
 # Fail on a view that is missing or empty

@@ -42,48 +42,6 @@ foreach mode {func shift bist} {
     puts "handoff: wrote $constraints, $drivers drivers"
 }
 
-# Via resistance from the technology LEF. The flow's wire values leave a
-# tenth of the LEF's figure in the database, and sign-off extracts with the
-# LEF's, so put those back first.
-set technology [open $platform/lef/sg13g2_tech.lef]
-set cut 0
-while {[gets $technology line] >= 0} {
-    regsub {#.*} $line {} line
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-        set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\M} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $name] setResistance $ohms
-        puts "handoff: $name $ohms ohm a cut"
-    }
-}
-close $technology
-
-# Parasitics at each corner. The kit's extraction rules for the flow are
-# nominal only, so the slow and fast files scale their capacitance by 1.12
-# and 0.88, the spread that sign-off timing gives them (max and min RC).
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out/lacebark_tce_typical.spef
-puts "handoff: wrote $out/lacebark_tce_typical.spef"
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set nominal [open $out/lacebark_tce_typical.spef]
-    set scaled [open $out/lacebark_tce_$corner.spef w]
-    while {[gets $nominal line] >= 0} {
-        if {[string match {\*C_UNIT *} $line]} {
-            if {![regexp {^\*C_UNIT\s+([\d.eE+-]+)\s+(\S+)$} $line -> unit name]} {
-                error "handoff: cannot read the capacitance unit '$line'"
-            }
-            puts $scaled "*C_UNIT [expr {$unit * $scale}] $name"
-            break
-        }
-        puts $scaled $line
-    }
-    if {[eof $nominal]} {
-        error "handoff: $out/lacebark_tce_typical.spef has no capacitance unit"
-    }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
-    puts "handoff: wrote $out/lacebark_tce_$corner.spef"
-}
+# Parasitics at each corner, as sign-off extracts them
+source flow/parasitics.tcl
+write_signoff_parasitics $out/lacebark_tce {slow fast}
