@@ -4,8 +4,9 @@
 # placement. Routed and extracted, the leads move by -0.03 to +0.05 ns (run
 # signoff-5f1ea34: 0.88 to 0.99 ns at the tree stage, 0.85 to 1.04 ns on the
 # final layout), so a few memories end above the slow-corner window of the
-# specification's section "Memories". Here, on the extracted wires of the
-# routed layout, each memory whose lead lies outside the window, less a
+# specification's section "Memories". Here, on the slow-corner wires of the
+# routed layout as sign-off extracts them, each memory whose lead lies
+# outside the window, less a
 # margin for the rerouted nets, gets the buffer that drives its clock pins
 # changed for the cell that brings the lead highest inside the narrowed
 # window: the highest keeps the most lead at the fast corner. The changed
@@ -28,8 +29,22 @@ set trim_high [expr {$early_high - 2 * $trim_margin}]
 set trim_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
     sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# Slow-corner wires as sign-off extracts them. On the flow's own wires the
+# leads came 0.02 to 0.08 ns lower than on sign-off's (run signoff-49dbc10),
+# so eight memories that the flow put inside the window lay above it. Read
+# from a file, the wires reach the session's first scene alone, func_slow,
+# which is the scene the window is judged in; the fast scene keeps the
+# flow's extraction.
+source flow/parasitics.tcl
+proc read_signoff_slow_wires {} {
+    global out
+    write_signoff_parasitics $out/clock_trim slow
+    read_spef $out/clock_trim_slow.spef
+    file delete $out/clock_trim_typical.spef $out/clock_trim_slow.spef
+}
 set_mode func
 extract_parasitics -for_timing -ext_model_file $rules
+read_signoff_slow_wires
 
 proc memory_leads {macro} {
     set name [string map {\\ {}} [$macro getName]]
@@ -87,6 +102,7 @@ puts "clock_trim: $trimmed of $memories branches trimmed, routed again: $result"
 puts $channel "\n$trimmed of $memories branch buffers changed"
 
 # Leads on the rerouted wires
+read_signoff_slow_wires
 set outside 0
 puts $channel "\nAfter routing the changed nets again:"
 foreach macro [$block getInsts] {
