@@ -799,11 +799,12 @@ launching flip-flop). A tree level's delay at the fast corner was taken as
 roughly half its delay at the slow corner, so the 0.4 ns needed at the fast
 corner set the lower limit of 0.8 ns at the slow corner. Both limits are
 checked, since neither corner implies the other. In the layout the fast
-corner sees only 0.37 to 0.43 of the slow corner's lead, which is what the
+corner sees only 0.34 to 0.37 of the slow corner's lead, which is what the
 kit's cells keep between the two corners with the timing derates, so 0.4 ns
-at the fast corner needs about 1 ns at the slow corner. Where the slow
+at the fast corner needs more than 1 ns at the slow corner. Where the slow
 window is met, the fast corner therefore sees 0.3 to 0.44 ns in the clock
-tree stage's estimate and 0.32 to 0.39 ns on the routed layout, and the
+tree stage's estimate and 0.31 to 0.36 ns on the routed layout, with each
+corner timed on the wires as sign-off extracts them, and the
 remaining hold at the memory inputs is repaired with delay cells within the
 budget. The early edge also adds to
 the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack
@@ -945,7 +946,9 @@ and one buffer beside its macro. An unbuffered branch of a millimetre keeps
 most of its wire delay at the fast corner, where the register tree's cells
 lose more than half of theirs, so the repeaters keep the fast-corner lead.
 The tap, the buffer's size and the number of repeaters are trimmed to the
-window of section "Memories". The four registers on the
+window of section "Memories", and on the routed layout the branch buffer is
+trimmed again on the slow corner's wires as sign-off extracts them. The
+four registers on the
 ungated clock (the phase counter and the reset synchronizer) get a delay cell
 of their own to stay in step with the gated registers.
 

@@ -250,3 +250,53 @@ modes, so that their pins carry both clocks and the arrival property takes
 the earliest of them. The report now counts such registers apart; without
 them ``clk`` spreads by 0.207 ns at the slow corner and 0.076 ns at the fast
 corner.
+
+Sign-off's wires
+----------------
+
+Runs ``clock-so-49dbc10``, ``trim-so`` and ``signoff-d0969a1``. The clock
+report and the trim had timed both corners on the flow's nominal
+extraction, while sign-off extracts with the technology LEF's via
+resistance, ten times the flow's, and scales the capacitance by 1.12 at the
+slow corner and 0.88 at the fast one. The report now times each corner in a
+session of its own on those wires (``flow/parasitics.tcl``). A first version
+read both files into one session, with a scene for each corner: the SPEF
+reached the first scene alone, and the fast corner was timed without wires
+(0.004 ns at the input of the clock root buffer, against 0.036 ns in a
+session of the fast corner alone).
+
+On the final layout of ``signoff-49dbc10`` (run ``clock-so-49dbc10``) the
+slow-corner lead rose by 0.024 to 0.079 ns and the fast-corner lead by 0.002
+to 0.025 ns, so that eight memories lay above the window:
+
+=================== ====================== ============== ===============
+Wires               Slow corner (ns)       Above 1.0 ns   Fast corner (ns)
+=================== ====================== ============== ===============
+flow, nominal       0.851 to 0.985         0 of 22        0.320 to 0.360
+sign-off            0.926 to 1.034         8 of 22        0.327 to 0.372
+=================== ====================== ============== ===============
+
+The trim now reads the slow corner's wires as sign-off extracts them before
+it chooses a branch buffer. Read into the ECO session, they reach its first
+scene, ``func_slow``, the one that the slow window is judged in, and the
+trim's slow-corner figures after the reroute agreed with the final
+report's to 0.004 ns. Run ``trim-so`` took
+the route stage of ``signoff-49dbc10`` through the new ECO stage in a
+working copy, and ``make signoff`` of commit d0969a1 built the same layout.
+The trim changed 14 of 22 branch buffers: nine from ``sg13g2_buf_8`` to
+the first delay cell, three from the first delay cell to the second, and
+two to a smaller buffer. The buffers lie within 0.03 ns of each other and
+the first delay cell takes about 0.12 ns more, so a memory just above the
+window drops well inside it:
+
+=================== ============== =============== ========== ============
+Run                 Early at slow  Early at fast   ECO setup  Hold cells
+                    (ns)           (ns)            (ns)       (area)
+=================== ============== =============== ========== ============
+signoff-49dbc10     0.926 to 1.034 0.327 to 0.372  +0.339     0.90%
+signoff-d0969a1     0.883 to 0.990 0.314 to 0.360  +0.348     0.95%
+=================== ============== =============== ========== ============
+
+Both leads are on sign-off's wires. All 22 memories are inside the slow
+window, and the fast-corner bound stays open (run record "Delay wire in the
+register clock path").

@@ -123,3 +123,9 @@ b63-n-eco,2026-12-24,b63-n,eco,0.419,0.000,0.111,11,136,1637000,"routed repair; 
 b63-o,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.244,,0.162,8,,,"straps clear of the centre gap"
 b63-s,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.109,,0.133,10,,,"6 um straps, 3.36 um spacings in the west groups"
 b63-t,2026-12-24,337c43a with the bank-logic changes at a 2545.92 um core (run record "Bank logic beside the memory rows at 63% utilization"),route,-0.131,,0.175,9,,,"6 um straps, 1.92 um spacings"
+ci-84bf4b6,2026-12-24,84bf4b6,eco (CI flow),,,,,,,"continuous integration at landing, passed in 1,230 s; its figures were not read"
+clock-so-49dbc10,2026-12-24,final layout of signoff-49dbc10 with the clock report of a3cf871,final,,,,,,,"memory clock lead on sign-off's wires: 0.926 to 1.034 ns slow (8 of 22 above 1.0 ns), 0.327 to 0.372 ns fast; the flow's wires gave 0.851 to 0.985 and 0.320 to 0.360"
+clk-a,2026-12-24,84bf4b6 with a hairpin of delay wire under each group gate (run record "Delay wire in the register clock path"),final,0.271,,0.111,1,0,,"memory clock lead on the flow's wires 0.770 to 1.017 ns slow (19 of 22 in the window), 0.320 to 0.410 ns fast; not taken in"
+trim-so,2026-12-24,route stage of signoff-49dbc10 with the ECO stage of d0969a1,eco,0.348,0.000,0.111,0,0,,"routed trim on sign-off's slow-corner wires changed 14 of 22 branch buffers; memory clock lead 0.883 to 0.990 ns slow, 0.314 to 0.360 ns fast on sign-off's wires; its layout check was not run"
+signoff-d0969a1,2026-12-24,d0969a1,whole sign-off (make signoff),0.334,,0.111,0,0,1637262,"SIGNOFF PASS in 77 min, 28 checks; shift setup +0.940 ns; IR 0.63% VDD and 0.70% VSS at 145.67 mW; shift IR 0.339% and 0.464% at 35.02 mW; hold cells 0.95%; memory clock on sign-off's wires 22 of 22 in the slow window (0.883 to 0.990 ns), 0.314 to 0.360 ns fast; eco.def identical to ci-737a3b6's"
+ci-737a3b6,2026-12-24,737a3b6,eco (CI flow),0.348,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 23 min, exit 0; eco.def identical to signoff-d0969a1's"

@@ -346,3 +346,39 @@ signoff-1c63356        +0.332     +0.110    pass           0     pass   pass    
 signoff-5f1ea34        +0.278     +0.111    pass           0     pass   pass           0.63%
 signoff-49dbc10        +0.278     +0.111    pass           0     pass   pass           0.63%
 ====================== ========== ========= ============== ===== ====== ============== ==========
+
+Run on the trim of sign-off's wires
+-----------------------------------
+
+Run ``signoff-d0969a1`` is ``make signoff`` from a clean checkout of commit
+d0969a1 with an empty ``HOME``, at eight threads. That commit times the
+memory clock report on sign-off's wires and has the routed trim read the
+slow corner's sign-off wires (run record "Memory clock taps", section
+"Sign-off's wires"), which changed 14 branch buffers. Its ECO database is
+identical to that of continuous integration of commit 737a3b6 (run
+``ci-737a3b6``, six threads). It took 77 minutes, 61 of them in the
+sign-off command, whose design rule check took 3,625 s, and gave::
+
+    PASS  lvs          10 of 10 items passed, 1462 s
+    PASS  gatesim      24 of 24 items passed, 1475 s
+    PASS  mutants      2 of 2 items passed, 1760 s
+    PASS  rtl          7 of 7 items passed, 1844 s
+    PASS  drc          3 of 3 items passed, 3625 s
+    SIGNOFF PASS lacebark_tce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.334 ns in ``func`` and ``bist`` and +0.940 ns in
+``shift`` at the slow corner, hold +0.111 ns at the fast corner in every
+mode, power 145.67 mW in the window, and IR drop 0.63% (7.55 mV) on VDD and
+0.70% (8.37 mV) on VSS. The scan shift IR is 0.339% on VDD and 0.464% on
+VSS at 35.02 mW. Hold cells take 0.95% of the cell area, and the memory
+clock report has all 22 memories in the slow window (0.883 to 0.990 ns) and
+0.314 to 0.360 ns at the fast corner, both on sign-off's wires.
+Utilization (61.4% routed) and the fast-corner memory clock bound stay open
+in ``signoff/pending``.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-49dbc10        +0.278     +0.111    pass           0     pass   pass           0.63%
+signoff-d0969a1        +0.334     +0.111    pass           0     pass   pass           0.63%
+====================== ========== ========= ============== ===== ====== ============== ==========
