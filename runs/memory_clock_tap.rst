@@ -263,7 +263,9 @@ session of its own on those wires (``flow/parasitics.tcl``). A first version
 read both files into one session, with a scene for each corner: the SPEF
 reached the first scene alone, and the fast corner was timed without wires
 (0.004 ns at the input of the clock root buffer, against 0.036 ns in a
-session of the fast corner alone).
+session of the fast corner alone). Each session now stops when a driver has
+no wires: a copy of the script without its ``read_spef`` line, run once on
+the final layout of ``signoff-d0969a1``, stopped on 118,995 such drivers.
 
 On the final layout of ``signoff-49dbc10`` (run ``clock-so-49dbc10``) the
 slow-corner lead rose by 0.024 to 0.079 ns and the fast-corner lead by 0.002
