@@ -129,3 +129,4 @@ clk-a,2026-12-24,84bf4b6 with a hairpin of delay wire under each group gate (run
 trim-so,2026-12-24,route stage of signoff-49dbc10 with the ECO stage of d0969a1,eco,0.348,0.000,0.111,0,0,,"routed trim on sign-off's slow-corner wires changed 14 of 22 branch buffers; memory clock lead 0.883 to 0.990 ns slow, 0.314 to 0.360 ns fast on sign-off's wires; its layout check was not run"
 signoff-d0969a1,2026-12-24,d0969a1,whole sign-off (make signoff),0.334,,0.111,0,0,1637262,"SIGNOFF PASS in 77 min, 28 checks; shift setup +0.940 ns; IR 0.63% VDD and 0.70% VSS at 145.67 mW; shift IR 0.339% and 0.464% at 35.02 mW; hold cells 0.95%; memory clock on sign-off's wires 22 of 22 in the slow window (0.883 to 0.990 ns), 0.314 to 0.360 ns fast; eco.def identical to ci-737a3b6's"
 ci-737a3b6,2026-12-24,737a3b6,eco (CI flow),0.348,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 23 min, exit 0; eco.def identical to signoff-d0969a1's"
+ci-89f23f2,2026-12-24,89f23f2,eco (CI flow),0.348,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 22 min, exit 0; eco.def identical to signoff-d0969a1's"
