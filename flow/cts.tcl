@@ -62,17 +62,21 @@ set early_high 1.0
 set early_fast 0.4
 
 # The register tree under a group gate is about 1.2 ns deep at the slow
-# corner, too shallow for the memories to lead their registers by 1 ns and
-# keep 0.4 ns at the fast corner. Put a chain of small buffers and a strong
-# buffer between each gate and its register tree, and feed the memory
-# branches from strong buffers of their own on the gate's output, so that
-# their wires load no register path. The lead at the fast corner is what
-# that part keeps: in the kit's Liberty views buffers and delay cells keep
-# 0.40 to 0.43 of their slow-corner delay, and the derates, late at the slow
-# corner and early at the fast one, make that about 0.36 (run record "Memory
-# clock taps").
+# corner, too shallow for the memories to lead their registers by 1 ns. The
+# memory branches therefore come from strong buffers of their own on each
+# gate's output, and a delay wire and a strong buffer stand between the gate
+# and its register tree. Cells keep only about 0.36 of their slow-corner
+# delay at the fast corner, with the derates, while wire keeps about half,
+# so a lead made of cell delay alone keeps under 0.4 ns at the fast corner
+# (run record "Memory clock taps"). The delay wire runs 1,500 um along the
+# gate's row, toward the wider side of the core and back, twice, each leg
+# driven by a strong buffer and held inside the core (run record "Delay wire
+# in the register clock path"). A group that is early gets a small buffer
+# more.
 set tree_stage sg13g2_buf_1
-set tree_stages 4
+set delay_wire_length 1500.0
+set delay_wire_turns 4
+set delay_wire_cell sg13g2_buf_16
 proc move_loads {from to} {
     foreach iterm [$from getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -104,7 +108,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $group_gates] group clock gates after the tree is built"
 
-# Delay chain and driver under each gate
+# Balance stage between a group's delay wire and its driver
 proc add_stage {copy} {
     global block tree_stage
     set driver [$block findInst group_clock_driver_$copy]
@@ -119,6 +123,33 @@ proc add_stage {copy} {
     [$inst findITerm X] connect $net
     [$driver findITerm A] connect $net
 }
+
+# Delay wire between a gate and its driver, out toward the wider side of
+# the core and back, clamped 20 um inside the core
+proc add_delay_wire {copy} {
+    global block delay_wire_length delay_wire_turns delay_wire_cell
+    set driver [$block findInst group_clock_driver_$copy]
+    set source [[$driver findITerm A] getNet]
+    set box [$driver getBBox]
+    set core [$block getCoreArea]
+    set x [$box xMin]
+    set y [$box yMin]
+    set span [expr {round($delay_wire_length * [$block getDbUnitsPerMicron])}]
+    set far_x [expr {$x - [$core xMin] > [$core xMax] - $x ? $x - $span : $x + $span}]
+    set edge [expr {round(20 * [$block getDbUnitsPerMicron])}]
+    set far_x [expr {max([$core xMin] + $edge, min([$core xMax] - 2 * $edge, $far_x))}]
+    [$driver findITerm A] disconnect
+    for {set turn 0} {$turn < $delay_wire_turns} {incr turn} {
+        set cell_x [expr {$turn % 2 ? $far_x : $x}]
+        set inst [clock_cell group_clock_wire_${copy}_$turn $delay_wire_cell $cell_x $y]
+        set net [clock_net group_clock_wire_net_${copy}_$turn]
+        [$inst findITerm A] connect $source
+        [$inst findITerm X] connect $net
+        set source $net
+    }
+    [$driver findITerm A] connect $source
+    puts [format "cts: delay wire of copy %d, %d turns at %.1f um" $copy $delay_wire_turns [microns $far_x]]
+}
 set copy 0
 foreach entry $group_gates {
     lassign $entry group gate
@@ -130,7 +161,7 @@ foreach entry $group_gates {
     set driver [clock_cell group_clock_driver_$copy sg13g2_buf_16 $x $y]
     [$driver findITerm A] connect $gated
     [$driver findITerm X] connect $tree_net
-    for {set stage 0} {$stage < $tree_stages} {incr stage} { add_stage $copy }
+    add_delay_wire $copy
     incr copy
 }
 detailed_placement
@@ -197,9 +228,57 @@ dict for {group gate} $gates {
     }
 }
 
+# With the delay wire in the register path, the memory roots come too early
+# for the window. Put small buffers in front of each group's roots, one at a
+# time, while the group's middle memory would still see its edge more than
+# half a stage beyond root_lead at its root. The branch from the root to the
+# macro, with its repeaters and buffer, takes about 0.6 ns of that.
+set root_lead 1.6
+set memory_delay_cell sg13g2_buf_1
+set memory_delay_step 0.13
+proc root_leads {group} {
+    global memory_group memory_root
+    set leads {}
+    dict for {macro owner} $memory_group {
+        if {$owner != $group} continue
+        set root [dict get $memory_root $macro]
+        lappend leads [expr {[neighbour_arrival $macro slow] - [arrival [get_pins [$root getName]/X] slow]}]
+    }
+    lsort -real $leads
+}
+set delay_stages 0
+estimate_parasitics -placement
+dict for {group gate} $gates {
+    for {set stage 0} {$stage < 12} {incr stage} {
+        set leads [root_leads $group]
+        set middle [lindex $leads [expr {[llength $leads] / 2}]]
+        if {$middle <= $root_lead + $memory_delay_step / 2} break
+        set source [[$gate findITerm GCLK] getNet]
+        set box [$gate getBBox]
+        set inst [clock_cell memory_clock_delay_${group}_$stage $memory_delay_cell [$box xMin] [$box yMin]]
+        set net [clock_net memory_clock_delay_net_${group}_$stage]
+        foreach iterm [$source getITerms] {
+            set load [$iterm getInst]
+            if {![string match memory_clock_root_* [$load getName]] && ![string match memory_clock_delay_* [$load getName]]} continue
+            if {[$iterm isOutputSignal]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$inst findITerm A] connect $source
+        [$inst findITerm X] connect $net
+        incr delay_stages
+        estimate_parasitics -placement
+    }
+    puts [format "cts: memory roots of group %d lead by %s ns at the slow corner" $group [lmap lead [root_leads $group] { format %.2f $lead }]]
+}
+puts "cts: $delay_stages delay stages in front of the memory roots"
+detailed_placement
+estimate_parasitics -placement
+
 # The few registers on the ungated clock (the phase counter and the reset
-# synchronizer) get a delay cell of about the same delay, so that they stay
-# in step with the gated registers that they talk to.
+# synchronizer) get a chain of delay cells of about the same delay as the
+# gated registers' tree, so that they stay in step with the registers that
+# they talk to.
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -207,6 +286,7 @@ proc clock_driver {net} {
     return ""
 }
 set ungated 0
+set ungated_registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} continue
@@ -227,39 +307,38 @@ foreach inst [$block getInsts] {
     set delay [clock_cell ungated_clock_delay_$name sg13g2_dlygate4sd3_1 [$box xMin] [$box yMin]]
     [$delay findITerm A] connect $net
     [$delay findITerm X] connect $leaf
+    lappend ungated_registers [list $inst $delay $net]
     incr ungated
 }
-puts "cts: delay cells before $ungated registers of the ungated clock"
+estimate_parasitics -placement
+set gated_arrivals {}
+for {set index 0} {$index < $copy} {incr index} {
+    lappend gated_arrivals [group_arrival [$block findNet group_clock_tree_net_$index]]
+}
+set gated_mean [expr {[tcl::mathop::+ {*}$gated_arrivals] / [llength $gated_arrivals]}]
+set ungated_delays 0
+foreach entry $ungated_registers {
+    lassign $entry inst delay net
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+    for {set stage 1} {$stage < 8 && $gated_mean - [arrival $pin slow] > 0.25} {incr stage} {
+        set box [$inst getBBox]
+        set extra [clock_cell ungated_clock_delay_${name}_$stage sg13g2_dlygate4sd3_1 [$box xMin] [$box yMin]]
+        set wire [clock_net ungated_clock_net_${name}_$stage]
+        [$delay findITerm A] disconnect
+        [$extra findITerm A] connect $net
+        [$extra findITerm X] connect $wire
+        [$delay findITerm A] connect $wire
+        set delay $extra
+        incr ungated_delays
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s at %.3f ns, the gated registers at %.3f ns at the slow corner" \
+        [string map {\\ {}} [$inst getName]] [arrival $pin slow] $gated_mean]
+}
+puts "cts: delay cells before $ungated registers of the ungated clock, $ungated_delays more to meet the gated tree"
 detailed_placement
 estimate_parasitics -placement
-
-# Nets from the clock leaf of a register up its tree, to the buffer right
-# after the group gate. The gate is a weak cell and takes no more load. Only
-# nets in phase with the leaf are kept, in case the tree has inverters.
-proc ancestors {register} {
-    set nets {}
-    set phase 0
-    set net [[$register findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} break
-        set master [[[$driver getInst] getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} break
-        if {!$phase && ![string match sg13g2_dlygate* $master] && ![string match group_clock_delay_* [[$driver getInst] getName]]} {
-            set time [arrival [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] slow]
-            set loads [expr {[llength [$net getITerms]] - 1}]
-            lappend nets [list $net $time $loads]
-        }
-        if {[string match sg13g2_inv_* $master]} {
-            set phase [expr {!$phase}]
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return $nets
-}
 
 # Repeaters on a memory branch, about one every 250 um from the driver of the
 # tapped net to the memory's own buffer. An unbuffered branch of a
@@ -305,34 +384,12 @@ proc hang_branch {macro buffer net drop} {
     return $count
 }
 
-# Hang each memory on a buffer of its own, fed from its memory root or from
-# the net above its output register's leaf whose edge comes about 1.1 ns
-# early at the slow corner. Those registers sit at the memory's pins, so
-# their branch passes nearby. The buffer takes about 0.15 ns of the lead,
-# which leaves the memory near the top of the window, where the fast corner
-# still sees 0.4 ns.
-set tap_lead 1.12
+# Hang each memory on a buffer of its own, fed from its memory root. A tap
+# lower down would share the delay wire with the registers and lose what it
+# gains at the fast corner.
 set chosen [dict create]
 dict for {macro group} $memory_group {
-    regsub {\.u_macro$} [string map {\\ {}} [$macro getName]] {} wrapper
-    set register ""
-    foreach inst [$block getInsts] {
-        if {[string first "$wrapper.dout_q" [string map {\\ {}} [$inst getName]]] == 0} { set register $inst; break }
-    }
-    if {$register eq ""} { error "cts: no output register of $wrapper" }
-    set register_time [neighbour_arrival $macro slow]
     set root [dict get $memory_root $macro]
-    set path [ancestors $register]
-    lappend path [list [[$root findITerm X] getNet] [arrival [get_pins [$root getName]/X] slow] 0]
-    set best ""
-    set level 0
-    foreach entry $path {
-        lassign $entry net time loads
-        set cost [expr {abs($register_time - $time - $tap_lead) + ($loads >= 8 ? 10 : 0)}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $level] }
-        incr level
-    }
-    set level [lindex $best 1]
     set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]
     set pin_box [[$macro findITerm A_CLK] getBBox]
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] memory_clock_buffer_$name]
@@ -343,26 +400,27 @@ dict for {macro group} $memory_group {
     foreach pin {A_CLK A_BIST_CLK} {
         [$macro findITerm $pin] connect $branch
     }
-    hang_branch $macro $buffer [lindex $path $level 0] 0
-    dict set chosen $macro [list $buffer $path $level 0]
+    set net [[$root findITerm X] getNet]
+    hang_branch $macro $buffer $net 0
+    dict set chosen $macro [list $buffer $net 0]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Where a memory still sees its edge outside the window, trim its branch: a
-# slower or faster buffer first, then a net one level down or up the tree,
-# and last a repeater more or fewer. A repeater fewer also serves a branch
-# that meets the slow window low and misses the fast bound, since it raises
-# the lead at both corners. The steps are coarser than the window,
-# so a branch that comes back to a setting it has had takes the best one it
-# has seen and stays there.
+# Where a memory sees its edge outside the window, trim its branch: a slower
+# or faster buffer for a small step, a repeater more or fewer for a large
+# one. With the delay wire the fast corner keeps about 0.4 ns of a
+# slow-corner lead of 0.8 ns and half of any lead above that, and the routed
+# layout comes 0.03 to 0.09 ns later than these estimates, so the trim aims
+# above the middle of the window and the routed trim brings the highest
+# back. The steps are coarser than the aim, so a branch that comes back to a
+# setting it has had takes the best one it has seen and stays there.
 set speeds {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
-# Even with repeaters the fast corner sees only about 0.4 of the slow
-# corner's lead, so both limits hold only near the top of the slow window.
-# The slow window counts first.
+set aim_low 0.95
+set aim_high 1.04
 proc window_miss {early early_at_fast} {
-    global early_low early_high early_fast
-    expr {10 * (max($early_low - $early, 0) + max($early - $early_high, 0)) + max($early_fast - $early_at_fast, 0)}
+    global aim_low aim_high early_fast
+    expr {10 * (max($aim_low - $early, 0) + max($early - $aim_high, 0)) + max($early_fast - $early_at_fast, 0)}
 }
 set seen [dict create]
 set settled [dict create]
@@ -370,54 +428,48 @@ for {set round 1} {$round <= 16} {incr round} {
     set moved 0
     dict for {macro branch} $chosen {
         if {[dict exists $settled $macro]} continue
-        lassign $branch buffer path level drop
+        lassign $branch buffer net drop
         set name [string map {\\ {}} [$macro getName]]
         set early [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}]
         set early_at_fast [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]
         set speed [lsearch $speeds [[$buffer getMaster] getName]]
         set miss [window_miss $early $early_at_fast]
-        dict set seen $macro [list $level $speed $drop] $miss
+        dict set seen $macro [list $speed $drop] $miss
         if {$miss == 0} {
             dict set settled $macro 1
             continue
         }
-        set last [expr {[llength $path] - 1}]
         set count [expr {[llength [dict get $repeaters $macro]] / 2}]
-        set next_level $level
         set next_speed $speed
         set next_drop $drop
-        if {$early > $early_high} {
-            if {$drop > 0 && $early - $early_high > 0.08} {
+        if {$early > $aim_high} {
+            if {$early - $aim_high > 0.08 || $speed == [llength $speeds] - 1} {
                 incr next_drop -1
-            } elseif {($early - $early_high < 0.15 || $level == 0) && $speed < [llength $speeds] - 1} {
+            } else {
                 incr next_speed
-            } elseif {$level > 0} {
-                incr next_level -1
             }
-        } elseif {($early_low - $early < 0.15 || $level == $last) && $speed > 0} {
+        } elseif {$speed > 0 && ($aim_low - $early < 0.15 || $count == 0)} {
             incr next_speed -1
-        } elseif {$level < $last} {
-            incr next_level
-        } elseif {$count > 0 && $early < $early_high - 0.1} {
+        } elseif {$count > 0} {
             incr next_drop
         }
-        set next [list $next_level $next_speed $next_drop]
-        if {[dict exists $seen $macro $next] || $next eq [list $level $speed $drop]} {
+        set next [list $next_speed $next_drop]
+        if {[dict exists $seen $macro $next] || $next eq [list $speed $drop]} {
             set best ""
             dict for {setting value} [dict get $seen $macro] {
                 if {$best eq "" || $value < [lindex $best 1]} { set best [list $setting $value] }
             }
-            lassign [lindex $best 0] next_level next_speed next_drop
+            lassign [lindex $best 0] next_speed next_drop
             dict set settled $macro 1
         }
         if {$next_speed != $speed} {
             $buffer swapMaster [$db findMaster [lindex $speeds $next_speed]]
         }
-        if {$next_level != $level || $next_drop != $drop} {
-            hang_branch $macro $buffer [lindex $path $next_level 0] $next_drop
+        if {$next_drop != $drop} {
+            hang_branch $macro $buffer $net $next_drop
         }
-        dict set chosen $macro [list $buffer $path $next_level $next_drop]
-        if {[list $next_level $next_speed $next_drop] ne [list $level $speed $drop]} { incr moved }
+        dict set chosen $macro [list $buffer $net $next_drop]
+        if {[list $next_speed $next_drop] ne [list $speed $drop]} { incr moved }
     }
     puts "cts: round $round trimmed $moved memory clock branches, [dict size $settled] of [dict size $chosen] settled"
     if {!$moved} break
@@ -427,10 +479,10 @@ for {set round 1} {$round <= 16} {incr round} {
 
 # Report where each branch ended
 dict for {macro branch} $chosen {
-    lassign $branch buffer path level drop
+    lassign $branch buffer net drop
     set name [string map {\\ {}} [$macro getName]]
-    puts [format "cts: %s on level %d of %d through %d repeaters and %s, %.3f ns early at slow, %.3f at fast" $name $level \
-        [expr {[llength $path] - 1}] [expr {[llength [dict get $repeaters $macro]] / 2}] [[$buffer getMaster] getName] \
+    puts [format "cts: %s through %d repeaters and %s, %.3f ns early at slow, %.3f at fast" $name \
+        [expr {[llength [dict get $repeaters $macro]] / 2}] [[$buffer getMaster] getName] \
         [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}] \
         [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]]
 }

@@ -28,6 +28,22 @@ foreach net [$block getNets] {
 keep_net_layers Metal3-Metal5 [get_nets $bus_nets]
 puts "route: [llength $bus_nets] bus nets kept to Metal3 to Metal5"
 
+# Delay wires of the group clocks on Metal4 and Metal5, with the lower
+# layers to reach the pins. Metal2 to Metal5 have the same sheet resistance,
+# and the channels' pin escapes need Metal3; on TopMetal1 the delay would
+# fall by more than half.
+set delay_wires [get_nets -quiet {group_clock_wire_net_*}]
+keep_net_layers Metal4-Metal5 $delay_wires
+puts "route: [llength $delay_wires] delay wires kept to Metal4 and Metal5"
+
+# Memory clock branches on Metal4 to TopMetal1, from the roots through the
+# repeaters to the buffer at each macro. Thick upper metal keeps their wire
+# delay, which the fast corner barely cuts, small against the repeaters'
+# cell delay.
+set memory_branches [get_nets -quiet {memory_clock_root_net_* memory_clock_repeater_net_*}]
+keep_net_layers Metal4-TopMetal1 $memory_branches
+puts "route: [llength $memory_branches] memory clock branch nets kept to Metal4 to TopMetal1"
+
 # Global route; stop here if it overflows
 file delete $out/congestion.rpt
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
