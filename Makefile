@@ -144,17 +144,32 @@ $(BUILD)/final/clock.$(CLOCK_FINAL_KEY): | $(BUILD)/final/done.$(FINAL_KEY)
 clock-final: $(BUILD)/final/clock.$(CLOCK_FINAL_KEY)
 	@cat $(BUILD)/final/clock_final.rpt
 
-# The same report against a pending list without the window must fail
+# A memory clocked 0.1 ns later at the fast corner, against a pending list
+# without the window, must fail. Once every memory is inside the window, a
+# pending list that still names it must fail too.
+CLOCK_TEST := $(BUILD)/final/clock_test
+clock_final_run = python3 flow/clock_final.py --slow $(1) --fast $(2) --memories 22 --pending $(3) \
+    --report $(CLOCK_TEST)/clock_final.rpt > $(CLOCK_TEST)/clock_final.log 2>&1
 test-clock-final: clock-final
-	rm -rf $(BUILD)/final/clock_test && mkdir -p $(BUILD)/final/clock_test
-	grep -v '^memory_clock_lead' signoff/pending > $(BUILD)/final/clock_test/pending
-	if python3 flow/clock_final.py --slow $(BUILD)/final/clock_slow.txt --fast $(BUILD)/final/clock_fast.txt --memories 22 \
-	    --pending $(BUILD)/final/clock_test/pending --report $(BUILD)/final/clock_test/clock_final.rpt \
-	    > $(BUILD)/final/clock_test/clock_final.log 2>&1; then \
-	    tail -3 $(BUILD)/final/clock_test/clock_final.log; echo "test-clock-final: FAIL, the report passed without the pending row"; exit 1; \
+	rm -rf $(CLOCK_TEST) && mkdir -p $(CLOCK_TEST)
+	grep -v '^memory_clock_lead' signoff/pending > $(CLOCK_TEST)/pending_without
+	awk '$$1 == "memory" && !done { $$3 = sprintf("%.4f", $$3 + 0.1); done = 1 } { print }' \
+	    $(BUILD)/final/clock_fast.txt > $(CLOCK_TEST)/clock_fast_late.txt
+	if $(call clock_final_run,$(BUILD)/final/clock_slow.txt,$(CLOCK_TEST)/clock_fast_late.txt,$(CLOCK_TEST)/pending_without); then \
+	    tail -3 $(CLOCK_TEST)/clock_final.log; echo "test-clock-final: FAIL, a late memory passed without the pending row"; exit 1; \
 	fi
-	grep -F "memory_clock_lead is not in" $(BUILD)/final/clock_test/clock_final.log
-	@echo "test-clock-final: the report without the pending row fails, as it must"
+	grep -F "memory_clock_lead is not in" $(CLOCK_TEST)/clock_final.log
+	@echo "test-clock-final: a memory clocked late fails without the pending row, as it must"
+	if grep -q "clock-final: PASS" $(BUILD)/final/clock_final.log; then \
+	    { cat $(CLOCK_TEST)/pending_without; echo "memory_clock_lead        test row"; } > $(CLOCK_TEST)/pending_with; \
+	    if $(call clock_final_run,$(BUILD)/final/clock_slow.txt,$(BUILD)/final/clock_fast.txt,$(CLOCK_TEST)/pending_with); then \
+	        tail -3 $(CLOCK_TEST)/clock_final.log; echo "test-clock-final: FAIL, a stale pending row passed"; exit 1; \
+	    fi; \
+	    grep -F "still lists memory_clock_lead" $(CLOCK_TEST)/clock_final.log; \
+	    echo "test-clock-final: a pending row left after the window closed fails, as it must"; \
+	else \
+	    echo "test-clock-final: the stale-row case is not run, since the window is open on this layout"; \
+	fi
 
 # Picture of the placed layout
 picture: place

@@ -82,6 +82,8 @@ def main():
         listed = any(re.match(r"memory_clock_lead\s", line) for line in pending)
     if failing and not listed:
         sys.exit(f"clock-final: FAIL, {failing} memories outside the window, and memory_clock_lead is not in {args.pending}")
+    if not failing and listed:
+        sys.exit(f"clock-final: FAIL, every memory is inside the window, and {args.pending} still lists memory_clock_lead")
     if failing:
         print(f"clock-final: OPEN memory_clock_lead, {failing} memories outside the window (listed in {args.pending})")
     else:
