@@ -132,7 +132,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
        with scan flip-flops, and the core is at least 2,560 um wide.
      - floorplan check, run records "Five-row floorplan at 63% utilization"
        and "Two rows of six at 63% utilization"
-     - receive pins pass; open: at 63% the placed area gives 2,550 um, so the core is the narrowest for two rows of six (2,580 um), at 61.4% on the routed layout and 59.7% at placement (signoff-d0969a1); two rows of six in a 2,545.9 um core with a 38.4 um centre gap overflowed global routing by 3 tracks or more (u63-a to u63-o)
+     - receive pins pass; open: at 63% the placed area gives 2,550 um, so the core is the narrowest for two rows of six (2,580 um), at 61.6% on the routed layout and 59.7% at placement (signoff-7d862ae); two rows of six in a 2,545.9 um core with a 38.4 um centre gap overflowed global routing by 3 tracks or more (u63-a to u63-o)
    * - R13
      - A memory clock 0.4 to 0.7 ns early failed input hold on 3,300 pins at
        the slow corner, about 3% of cell area in delay cells.
@@ -140,7 +140,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The memory clock is 0.8 to 1.0 ns early at the slow corner and at
        least 0.4 ns early at the fast corner.
      - clock arrival report at both corners, hold-buffer area against 2%
-     - hold budget passes (0.95%); slow window passes for all 22 on sign-off's wires (0.883 to 0.990 ns); open: 0.314 to 0.360 ns at fast (signoff-d0969a1)
+     - passes for all 22 on sign-off's wires: 0.806 to 0.987 ns slow, 0.401 to 0.487 ns fast, with a delay wire in the register clock path; hold budget passes (1.44%) (signoff-7d862ae)
    * - R14
      - The IR limit was restated against the run's mean power, about 70% of
        the named condition.

@@ -798,16 +798,16 @@ plus 0.05 ns of uncertainty, less the fastest clock-to-output delay of the
 launching flip-flop). A tree level's delay at the fast corner was taken as
 roughly half its delay at the slow corner, so the 0.4 ns needed at the fast
 corner set the lower limit of 0.8 ns at the slow corner. Both limits are
-checked, since neither corner implies the other. In the layout the fast
-corner sees only 0.34 to 0.37 of the slow corner's lead, which is what the
-kit's cells keep between the two corners with the timing derates, so 0.4 ns
-at the fast corner needs more than 1 ns at the slow corner. Where the slow
-window is met, the fast corner therefore sees 0.3 to 0.44 ns in the clock
-tree stage's estimate and 0.31 to 0.36 ns on the routed layout, with each
-corner timed on the wires as sign-off extracts them, and the
-remaining hold at the memory inputs is repaired with delay cells within the
-budget. The early edge also adds to
-the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack
+checked, since neither corner implies the other. The kit's cells keep
+only 0.34 to 0.37 of their slow-corner delay at the fast corner with the
+timing derates, so a lead made of cell delay alone gives under 0.4 ns at the
+fast corner anywhere in the slow window. The register clock path therefore
+carries a delay wire, which keeps about half of its delay at the fast corner
+(section "Clock"), and the memories keep 0.4 ns at the fast corner from
+about 0.8 ns at the slow corner. On the routed layout, with each corner
+timed on the wires as sign-off extracts them, the memories lead by 0.806 to
+0.987 ns at the slow corner and 0.401 to 0.487 ns at the fast corner. The
+early edge also adds to the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack
 on the paths into the macros. Without the early clock, the 3,300 input pins
 of the 22 macros (150 each, counting both ports) would need hold buffers far
 beyond the budget (section "Sizes and margins").
@@ -935,22 +935,25 @@ Clock
 
 The clock enters at the centre of the north edge. A balanced trunk feeds the
 four group gates, each placed at the centre of its registers, and each gate
-feeds a tree over its slice. Below each gate a chain of four small buffers
-and a strong buffer drive the register tree, which deepens it by about
-0.5 ns at the slow corner, so that the memories can lead their registers by
-1 ns. A group whose registers see the edge early gets a longer chain. The
-memory clocks branch from strong buffers of their own on the gate's output
-(at most seven memories on each, for the kit's fanout limit of 8), or from a
-level of the register tree. Each branch has a repeater about every 250 um
-and one buffer beside its macro. An unbuffered branch of a millimetre keeps
-most of its wire delay at the fast corner, where the register tree's cells
-lose more than half of theirs, so the repeaters keep the fast-corner lead.
-The tap, the buffer's size and the number of repeaters are trimmed to the
-window of section "Memories", and on the routed layout the branch buffer is
-trimmed again on the slow corner's wires as sign-off extracts them. The
-four registers on the
-ungated clock (the phase counter and the reset synchronizer) get a delay cell
-of their own to stay in step with the gated registers.
+feeds a tree over its slice. Below each gate a delay wire and a strong
+buffer drive the register tree. Strong buffers in the gate's row drive four
+legs of 1,500 um on Metal4 and Metal5, out toward the wider side of the core
+and back twice, held 20 um inside the core, which deepens the tree by about
+1 ns at the slow corner. A group whose registers see the edge early gets a
+small buffer more. The memory clocks branch from strong buffers of their
+own on the gate's output (at most seven memories on each, for the kit's
+fanout limit of 8), behind small buffers that bring the roots to about
+1.6 ns ahead of the registers. Each branch has a repeater about every 250 um,
+routed on Metal4 to TopMetal1, and one buffer beside its macro. An
+unbuffered branch of a millimetre keeps most of its wire delay at the fast
+corner, where it would take the lead that the delay wire gives, so the
+repeaters turn it into cell delay. The buffer's size and the number of
+repeaters are trimmed to the window of section "Memories", and on the routed
+layout the branch buffer, and for a late branch its repeaters, are trimmed
+again on the slow corner's wires as sign-off extracts them, in up to two
+rounds. The four registers on the ungated clock (the phase counter and the
+reset synchronizer) get a chain of delay cells up to the gated registers'
+arrival, to stay in step with them.
 
 
 Sizes and margins

@@ -300,5 +300,7 @@ signoff-d0969a1     0.883 to 0.990 0.314 to 0.360  +0.348     0.95%
 =================== ============== =============== ========== ============
 
 Both leads are on sign-off's wires. All 22 memories are inside the slow
-window, and the fast-corner bound stays open (run record "Delay wire in the
-register clock path").
+window, and the fast-corner bound stayed open on this tree. A delay wire of
+four 1,500 um legs in each group's register clock path closed it in commit
+28bbb99 (run record "Delay wire in the register clock path", section "Four
+legs of delay wire").

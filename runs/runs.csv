@@ -130,3 +130,16 @@ trim-so,2026-12-24,route stage of signoff-49dbc10 with the ECO stage of d0969a1,
 signoff-d0969a1,2026-12-24,d0969a1,whole sign-off (make signoff),0.334,,0.111,0,0,1637262,"SIGNOFF PASS in 77 min, 28 checks; shift setup +0.940 ns; IR 0.63% VDD and 0.70% VSS at 145.67 mW; shift IR 0.339% and 0.464% at 35.02 mW; hold cells 0.95%; memory clock on sign-off's wires 22 of 22 in the slow window (0.883 to 0.990 ns), 0.314 to 0.360 ns fast; eco.def identical to ci-737a3b6's"
 ci-737a3b6,2026-12-24,737a3b6,eco (CI flow),0.348,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 23 min, exit 0; eco.def identical to signoff-d0969a1's"
 ci-89f23f2,2026-12-24,89f23f2,eco (CI flow),0.348,,0.111,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 22 min, exit 0; eco.def identical to signoff-d0969a1's"
+clk-b,2026-12-24,a3b9a1d with four legs of 1500 um of delay wire under each group gate (run record "Delay wire in the register clock path"),final,0.274,,0.103,0,0,,"memory clock lead on sign-off's wires 0.729 to 0.930 ns slow, 0.342 to 0.450 ns fast, 11 of 22 outside; two turn buffers were placed outside the core"
+clk-c,2026-12-24,a3b9a1d with two legs and memory roots led to 1.12 ns,cts,,,,,,,"memories 0.40 to 0.75 ns early at the tree stage; stopped"
+clk-d,2026-12-24,a3b9a1d with four legs held in the core and every memory on its root,final,0.397,,0.098,1,0,,"memory clock lead on sign-off's wires 0.786 to 0.966 ns slow, 0.380 to 0.473 ns fast, 3 of 22 outside"
+clk-e,2026-12-24,clk-d with six legs,final,0.306,,0.101,1,0,,"memory clock lead on sign-off's wires 0.828 to 1.050 ns slow, 0.470 to 0.562 ns fast, 1 of 22 outside; hold cells 1.12% of the cell area at the tree stage"
+clk-f,2026-12-24,clk-d with the tree trim aimed at 0.95 to 1.04 ns and the ungated registers' delay chain,final,0.408,,0.100,2,0,,"memory clock lead on sign-off's wires 0.771 to 0.994 ns slow, 0.395 to 0.483 ns fast, 1 of 22 outside"
+clk-g,2026-12-24,clk-f with the memory branches on Metal4 to TopMetal1,final,0.393,,0.106,1,0,,"memory clock lead on sign-off's wires 0.792 to 1.005 ns slow, 0.412 to 0.484 ns fast, 2 of 22 outside"
+clk-h,2026-12-24,route stage of clk-g with the routed trim in two rounds and strong repeaters,final,0.405,,0.106,1,0,,"memory clock lead on sign-off's wires 0.844 to 0.980 ns slow, 0.414 to 0.469 ns fast, 0 of 22 outside; overflow from clk-g's route stage"
+clk-i,2026-12-24,clk-h with a 10% region adjustment on Metal3 and Metal5 over channel B,route,-1.131,,-0.636,59,,,"the region adjustment came on top of the layer's; stopped"
+clk-j,2026-12-24,clk-h with six legs of 1250 um,final,0.255,,0.099,2,0,,"memory clock lead on sign-off's wires 0.831 to 0.985 ns slow, 0.419 to 0.521 ns fast, 0 of 22 outside; 250 hold cells on the firing-code bus's second stage"
+clk-k,2026-12-24,clk-h with the delay wire on Metal4 and Metal5 (commit 28bbb99),final,0.408,,0.104,0,0,,"memory clock lead on sign-off's wires 0.806 to 0.987 ns slow, 0.401 to 0.487 ns fast, 0 of 22 outside; hold cells 1.44%; layout check passed"
+clk-l,2026-12-24,clk-j with the delay wire on Metal4 and Metal5,final,0.253,,0.112,1,0,,"memory clock lead on sign-off's wires 0.694 to 0.983 ns slow, 0.360 to 0.511 ns fast, 4 of 22 outside"
+ci-7d862ae,2026-12-24,7d862ae,eco (CI flow),0.408,,0.104,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 25 min, exit 0; eco.def identical to clk-k's"
+signoff-7d862ae,2026-12-24,7d862ae,whole sign-off (make signoff),0.225,,0.110,0,0,1642760,"SIGNOFF PASS in 74 min, 28 checks; shift setup +0.245 ns; IR 0.69% VDD and 0.77% VSS at 146.97 mW; shift IR 0.375% and 0.468% at 35.32 mW; hold cells 1.44%; memory clock on sign-off's wires 0.806 to 0.987 ns slow and 0.401 to 0.487 ns fast, 22 of 22 in the window; eco.def identical to ci-7d862ae's"

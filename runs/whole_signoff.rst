@@ -382,3 +382,41 @@ Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate lev
 signoff-49dbc10        +0.278     +0.111    pass           0     pass   pass           0.63%
 signoff-d0969a1        +0.334     +0.111    pass           0     pass   pass           0.63%
 ====================== ========== ========= ============== ===== ====== ============== ==========
+
+Run on the delay wire
+---------------------
+
+Run ``signoff-7d862ae`` is ``make signoff`` from a clean checkout of commit
+7d862ae with an empty ``HOME``, at eight threads. That commit puts a delay
+wire in each group's register clock path, routes the memory clock branches
+on Metal4 to TopMetal1 and trims them in up to two rounds on the routed
+layout (run record "Delay wire in the register clock path", section "Four
+legs of delay wire"). Its ECO database is identical to that of continuous
+integration of the same commit (run ``ci-7d862ae``, six threads) and to the
+working copy of run ``clk-k``. It took 74 minutes, 58 of them in the
+sign-off command, whose design rule check took 3,445 s, and gave::
+
+    PASS  lvs          10 of 10 items passed, 1460 s
+    PASS  rtl          7 of 7 items passed, 1560 s
+    PASS  gatesim      24 of 24 items passed, 1643 s
+    PASS  mutants      2 of 2 items passed, 1885 s
+    PASS  drc          3 of 3 items passed, 3445 s
+    SIGNOFF PASS lacebark_tce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.225 ns in ``func`` and ``bist``, on a bank select into
+bank 3's address, and +0.245 ns in ``shift``, on ``scan_en`` into a group
+clock gate, at the slow corner. Hold is +0.110 ns at the fast corner in
+every mode, power 146.97 mW in the window, and IR drop 0.69% (8.3 mV) on VDD
+and 0.77% (9.18 mV) on VSS, worst at two of the delay wire's buffers. The
+scan shift IR is 0.375% on VDD and 0.468% on VSS at 35.32 mW. Hold cells
+take 1.44% of the cell area, and the memory clock report has all 22
+memories in the window on sign-off's wires, 0.806 to 0.987 ns at the slow
+corner and 0.401 to 0.487 ns at the fast corner. Utilization (61.6% routed)
+stays open in ``signoff/pending``.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-d0969a1        +0.334     +0.111    pass           0     pass   pass           0.63%
+signoff-7d862ae        +0.225     +0.110    pass           0     pass   pass           0.69%
+====================== ========== ========= ============== ===== ====== ============== ==========
