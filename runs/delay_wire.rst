@@ -144,14 +144,15 @@ which its delay cells do well. Routing the memory branches on upper metal
 fast corner loses. A second trim round and strong repeaters on the branches
 that stay late (``clk-h``) put all 22 memories in both bounds.
 
-Every run left one or two tracks of global-route overflow on Metal3 in
-channel B, over the pin escape of bank 9 at about x = 1,512 um, where the
-signed-off layout had none. The congestion report named the bank selects,
-BIST and receive nets there, and no clock net. A 10% routing reserve on
+Every run from ``clk-d`` on left one or two tracks of horizontal
+global-route overflow in channel B, mostly over the pin escape of bank 9 at
+about x = 1,512 um, where the signed-off layout had none. The congestion
+report named the bank selects, BIST and receive nets there, and in one run a
+memory clock branch. A 10% routing reserve on
 Metal3 and Metal5 over channel B, set as a region adjustment in place of the
 15% of the whole layer, made it 59 tracks (``clk-i``), since the region
 adjustment comes on top of the layer's, and that run was stopped. The delay wires had
-taken 24 mm of Metal2 and Metal3 in the lane band. On Metal4 and Metal5,
+taken about 23 mm of Metal2 and Metal3 in the lane band. On Metal4 and Metal5,
 which have the same sheet resistance, the global route of ``clk-k`` had no
 overflow, at the price of about 0.01 ns of fast-corner lead. The six-leg
 layout still overflowed by one track (``clk-l``), and its trim left four
