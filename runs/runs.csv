@@ -143,3 +143,4 @@ clk-k,2026-12-24,clk-h with the delay wire on Metal4 and Metal5 (commit 28bbb99)
 clk-l,2026-12-24,clk-j with the delay wire on Metal4 and Metal5,final,0.253,,0.112,1,0,,"memory clock lead on sign-off's wires 0.694 to 0.983 ns slow, 0.360 to 0.511 ns fast, 4 of 22 outside"
 ci-7d862ae,2026-12-24,7d862ae,eco (CI flow),0.408,,0.104,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 25 min, exit 0; eco.def identical to clk-k's"
 signoff-7d862ae,2026-12-24,7d862ae,whole sign-off (make signoff),0.225,,0.110,0,0,1642760,"SIGNOFF PASS in 74 min, 28 checks; shift setup +0.245 ns; IR 0.69% VDD and 0.77% VSS at 146.97 mW; shift IR 0.375% and 0.468% at 35.32 mW; hold cells 1.44%; memory clock on sign-off's wires 0.806 to 0.987 ns slow and 0.401 to 0.487 ns fast, 22 of 22 in the window; eco.def identical to ci-7d862ae's"
+ci-f432322,2026-12-24,f432322,eco (CI flow),0.408,,0.104,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 24 min, exit 0; eco.def identical to signoff-7d862ae's"
