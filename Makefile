@@ -14,13 +14,14 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # Core size: a 3:2 rectangle at 63% utilization of the placed cell area
 # (with scan flip-flops, clock tree and repairs in, from the final layout of
 # run signoff-3f77e5b) and the 22 macros, but no narrower than two rows of
-# six macros need: 12 x 416.64 um, 4.8 um between the macros of each group
-# of three and 60 um at the centre make 2,579.04 um, so 2,580 um. At 63% the
-# placed area gives 2,550 um, so the macro rows set the width.
+# six macros need: 12 x 416.64 um, 1.92 um between the macros of each group
+# of three and 60 um at the centre make 2,567.52 um, so 2,568 um on the site
+# grid. At 63% the placed area gives 2,550 um, so the macro rows set the
+# width.
 PLACED_CELL_AREA_UM2 ?= 1643040
 MACRO_AREA_UM2 := 1088747
 UTILIZATION := 63
-ROWS_OF_SIX_WIDTH := 2580.00
+ROWS_OF_SIX_WIDTH := 2568.00
 CORE_WIDTH := $(shell awk 'BEGIN { w = sqrt(1.5 * ($(PLACED_CELL_AREA_UM2) + $(MACRO_AREA_UM2)) * 100 / $(UTILIZATION)); \
     if (w < $(ROWS_OF_SIX_WIDTH)) w = $(ROWS_OF_SIX_WIDTH); printf "%.2f", w }')
 CORE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) * 2 / 3 }')
@@ -152,7 +153,7 @@ clock_final_run = python3 flow/clock_final.py --slow $(1) --fast $(2) --memories
     --report $(CLOCK_TEST)/clock_final.rpt > $(CLOCK_TEST)/clock_final.log 2>&1
 test-clock-final: clock-final
 	rm -rf $(CLOCK_TEST) && mkdir -p $(CLOCK_TEST)
-	grep -v '^memory_clock_lead' signoff/pending > $(CLOCK_TEST)/pending_without
+	awk '!/^memory_clock_lead/' signoff/pending > $(CLOCK_TEST)/pending_without
 	awk '$$1 == "memory" && !done { $$3 = sprintf("%.4f", $$3 + 0.1); done = 1 } { print }' \
 	    $(BUILD)/final/clock_fast.txt > $(CLOCK_TEST)/clock_fast_late.txt
 	if $(call clock_final_run,$(BUILD)/final/clock_slow.txt,$(CLOCK_TEST)/clock_fast_late.txt,$(CLOCK_TEST)/pending_without); then \

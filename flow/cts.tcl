@@ -422,58 +422,108 @@ proc window_miss {early early_at_fast} {
     global aim_low aim_high early_fast
     expr {10 * (max($aim_low - $early, 0) + max($early - $aim_high, 0)) + max($early_fast - $early_at_fast, 0)}
 }
+# A branch that stays under the aim with the fastest buffer is held back by
+# its group's delay stages, which the group's middle memory set: on the
+# 2,568 um core, bank 13 stayed at 0.88 ns here and came to 0.39 ns at the
+# fast corner on the final layout. Its group then loses the delay stage
+# next to the gate (about 0.13 ns at the slow corner), and the trim runs
+# again for every memory of the group, which brings the others back with
+# slower buffers or more repeaters. A second root fed from further up the
+# chain loaded the stage that fed it with a strong buffer's input and made
+# the whole group later.
+proc drop_delay_stage {group} {
+    global gates
+    set source [[[dict get $gates $group] findITerm GCLK] getNet]
+    foreach iterm [$source getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match memory_clock_delay_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        move_loads $net $source
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        return 1
+    }
+    return 0
+}
 set seen [dict create]
 set settled [dict create]
-for {set round 1} {$round <= 16} {incr round} {
-    set moved 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    for {set round 1} {$round <= 16} {incr round} {
+        set moved 0
+        dict for {macro branch} $chosen {
+            if {[dict exists $settled $macro]} continue
+            lassign $branch buffer net drop
+            set name [string map {\\ {}} [$macro getName]]
+            set early [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}]
+            set early_at_fast [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]
+            set speed [lsearch $speeds [[$buffer getMaster] getName]]
+            set miss [window_miss $early $early_at_fast]
+            dict set seen $macro [list $speed $drop] $miss
+            if {$miss == 0} {
+                dict set settled $macro 1
+                continue
+            }
+            set count [expr {[llength [dict get $repeaters $macro]] / 2}]
+            set next_speed $speed
+            set next_drop $drop
+            if {$early > $aim_high} {
+                if {$early - $aim_high > 0.08 || $speed == [llength $speeds] - 1} {
+                    incr next_drop -1
+                } else {
+                    incr next_speed
+                }
+            } elseif {$speed > 0 && ($aim_low - $early < 0.15 || $count == 0)} {
+                incr next_speed -1
+            } elseif {$count > 0} {
+                incr next_drop
+            }
+            set next [list $next_speed $next_drop]
+            if {[dict exists $seen $macro $next] || $next eq [list $speed $drop]} {
+                set best ""
+                dict for {setting value} [dict get $seen $macro] {
+                    if {$best eq "" || $value < [lindex $best 1]} { set best [list $setting $value] }
+                }
+                lassign [lindex $best 0] next_speed next_drop
+                dict set settled $macro 1
+            }
+            if {$next_speed != $speed} {
+                $buffer swapMaster [$db findMaster [lindex $speeds $next_speed]]
+            }
+            if {$next_drop != $drop} {
+                hang_branch $macro $buffer $net $next_drop
+            }
+            dict set chosen $macro [list $buffer $net $next_drop]
+            if {[list $next_speed $next_drop] ne [list $speed $drop]} { incr moved }
+        }
+        puts "cts: round $round trimmed $moved memory clock branches, [dict size $settled] of [dict size $chosen] settled"
+        if {!$moved} break
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    if {$pass == 3} break
+    set late_groups {}
     dict for {macro branch} $chosen {
-        if {[dict exists $settled $macro]} continue
         lassign $branch buffer net drop
         set name [string map {\\ {}} [$macro getName]]
-        set early [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}]
-        set early_at_fast [expr {[neighbour_arrival $macro fast] - [arrival [get_pins $name/A_CLK] fast]}]
-        set speed [lsearch $speeds [[$buffer getMaster] getName]]
-        set miss [window_miss $early $early_at_fast]
-        dict set seen $macro [list $speed $drop] $miss
-        if {$miss == 0} {
-            dict set settled $macro 1
-            continue
-        }
-        set count [expr {[llength [dict get $repeaters $macro]] / 2}]
-        set next_speed $speed
-        set next_drop $drop
-        if {$early > $aim_high} {
-            if {$early - $aim_high > 0.08 || $speed == [llength $speeds] - 1} {
-                incr next_drop -1
-            } else {
-                incr next_speed
-            }
-        } elseif {$speed > 0 && ($aim_low - $early < 0.15 || $count == 0)} {
-            incr next_speed -1
-        } elseif {$count > 0} {
-            incr next_drop
-        }
-        set next [list $next_speed $next_drop]
-        if {[dict exists $seen $macro $next] || $next eq [list $speed $drop]} {
-            set best ""
-            dict for {setting value} [dict get $seen $macro] {
-                if {$best eq "" || $value < [lindex $best 1]} { set best [list $setting $value] }
-            }
-            lassign [lindex $best 0] next_speed next_drop
-            dict set settled $macro 1
-        }
-        if {$next_speed != $speed} {
-            $buffer swapMaster [$db findMaster [lindex $speeds $next_speed]]
-        }
-        if {$next_drop != $drop} {
-            hang_branch $macro $buffer $net $next_drop
-        }
-        dict set chosen $macro [list $buffer $net $next_drop]
-        if {[list $next_speed $next_drop] ne [list $speed $drop]} { incr moved }
+        set lead [expr {[neighbour_arrival $macro slow] - [arrival [get_pins $name/A_CLK] slow]}]
+        if {$lead >= $aim_low || [[$buffer getMaster] getName] ne [lindex $speeds 0]} continue
+        set group [dict get $memory_group $macro]
+        puts [format "cts: %s %.3f ns early at slow with %s, held back by the delay stages of group %d" $name $lead [lindex $speeds 0] $group]
+        if {$group ni $late_groups} { lappend late_groups $group }
     }
-    puts "cts: round $round trimmed $moved memory clock branches, [dict size $settled] of [dict size $chosen] settled"
-    if {!$moved} break
-    detailed_placement
+    set dropped 0
+    foreach group $late_groups {
+        if {![drop_delay_stage $group]} continue
+        incr dropped
+        incr delay_stages -1
+        dict for {macro owner} $memory_group {
+            if {$owner != $group} continue
+            dict unset settled $macro
+            dict unset seen $macro
+        }
+    }
+    puts "cts: pass $pass dropped a delay stage in $dropped groups, $delay_stages stages left"
+    if {!$dropped} break
     estimate_parasitics -placement
 }
 

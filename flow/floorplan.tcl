@@ -54,8 +54,10 @@ set macro_height [microns [[[dict get $memories 0] getMaster] getHeight]]
 # Band heights, south to north; the lane band takes the rest. Channel B
 # carries east and west the wires that leave the centre gap of rows S1 and
 # S2: at 223 um they overflowed global routing beside the gap's landing area.
+# On the 2,568 um core 244.6 um overflowed by 9 tracks east of the landing
+# area; 251.8 um routed once the power straps were narrowed.
 set channel_a 90.72
-set channel_b 244.62
+set channel_b 251.82
 set control_band 196.56
 set lane_band [expr {$core_height - $channel_a - 4 * $macro_height - $channel_b - $control_band}]
 
@@ -127,17 +129,19 @@ proc place_row {y orientation groups {spacings 4.80} {snap 0}} {
 }
 
 # Row S1: channels 0 to 2, pins south into channel A. The macros of rows S1
-# and S2 stand 4.8 um apart within each group of three, the spacing that
-# gives the narrowest core for two rows of six. The receive and read data
-# that pass north from channel A take the centre gap, and TopMetal1 over the
-# macros, which global routing uses to its full capacity.
-set passage {4.80 4.80 4.80 4.80}
+# and S2 stand 1.92 um apart within each group of three, the least that the
+# kit's NWell spacing (NW.b1, 1.8 um) allows, since each macro's NWell and
+# Metal3 reach its side edges; with the 60 um centre gap that gives the
+# narrowest core for two rows of six. The receive and read data that pass
+# north from channel A take the centre gap, and TopMetal1 over the macros,
+# which global routing uses to its full capacity.
+set passage {1.92 1.92 1.92 1.92}
 place_row $row_s1 R0 {{0 1 2} {3 4 5}} $passage
 
 # Row S2: channels 3 to 5, pins north into channel B
 place_row $row_s2 MX {{6 7 8} {9 10 11}} $passage
 
-# The 4.8 um gaps of rows S1 and S2 take no wires on Metal2 to Metal4. Each
+# The narrow gaps of rows S1 and S2 take no wires on Metal2 to Metal4. Each
 # lies across two gcells that the macros mostly fill, and global routing
 # overfilled them at the mouths of the gaps.
 set thin_gap 10.0

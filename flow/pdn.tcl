@@ -12,8 +12,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails and TopMetal1 straps of both rails over the whole
-# core, 10 um wide every 54 um, which gives straps 18.5% of TopMetal1
-set strap_width 10.0
+# core, 8 um wide every 54 um, which gives straps 14.8% of TopMetal1. Over
+# rows S1 and S2 TopMetal1 carries most of the wires that cross the rows, and
+# on the 2,568 um core their centre gap overflowed global routing by 10 to 24
+# tracks with 10 um straps; with 8 um straps it routed.
+set strap_width 8.0
 set strap_pitch 108.0
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
@@ -38,15 +41,17 @@ pdngen
 # straps reach up into it; VSS is the mirror image along the south edge.
 # Neither bar can cross the other rail's straps on the same layer. A strap
 # over a macro ends at the macro's edge, so every strap that ends within
-# 10 um of the core's edge is drawn on into its bar: with row N 1.5 um
+# 15 um of the core's edge is drawn on into its bar: with row N 1.5 um
 # below the core's top, 20 of the 24 VDD straps missed the bar, and the
-# functional IR drop rose from 0.73% to 1.56%.
+# functional IR drop rose from 0.73% to 1.56%. Where row N stands one gcell
+# below the core's top, the VSS straps end 12.7 um below it, and with 10 um
+# the far-edge VSS pins found only the straps of row N's gap.
 set layer [[ord::get_db_tech] findLayer TopMetal1]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set clearance [units 3.94]
 set edge [units 2.0]
-set reach [units 10.0]
+set reach [units 15.0]
 proc upright {box} {
     expr {![$box isVia] && [$box getTechLayer] eq $::layer && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]}
 }
