@@ -25,6 +25,94 @@ foreach inst [$block getInsts] {
 # commit 363201b, so setup aims 0.4 ns high and the limits keep a margin.
 repair_routed 3 0.4 $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -cap_margin 15}
 
+# Constant trees. The repairs buffer some tie cells' nets like any other, and
+# the flow's timer checks no slew on a constant, while sign-off does: on the
+# layout of commit fe3b3aa a sg13g2_buf_1 behind a tie cell drove 0.13 pF to
+# a memory's BIST mask pin and two reset pins, at 1.22 ns against 0.595 ns.
+# Each load behind a buffer or inverter of such a tree gets a tie cell of its
+# own beside it, and the tree's buffers and inverters go.
+proc constant_tree {net value} {
+    if {[llength [$net getBTerms]]} { set ::constant_port 1 }
+    set leaves {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+            lappend gates $inst
+            set next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {$next eq "NULL"} continue
+            lassign [constant_tree $next [expr {$kind eq "buf" ? $value : !$value}]] more inner
+            lappend leaves {*}$more
+            lappend gates {*}$inner
+        } else {
+            lappend leaves [list $iterm $value]
+        }
+    }
+    return [list $leaves $gates]
+}
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend ties $inst }
+}
+set db [ord::get_db]
+open_edits
+set retied 0
+set dropped 0
+foreach tie $ties {
+    set high [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi"}]
+    set net [[$tie findITerm [expr {$high ? "L_HI" : "L_LO"}]] getNet]
+    if {$net eq "NULL"} continue
+    set ::constant_port 0
+    set leaves {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} continue
+        lappend gates $inst
+        set next [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$next eq "NULL"} continue
+        lassign [constant_tree $next [expr {$kind eq "buf" ? $high : !$high}]] more inner
+        lappend leaves {*}$more
+        lappend gates {*}$inner
+    }
+    # A tree that reaches a port keeps its buffers
+    if {$::constant_port} {
+        puts "eco: the constant tree of [$tie getName] reaches a port and stays"
+        continue
+    }
+    foreach leaf $leaves {
+        lassign $leaf iterm value
+        set load [$iterm getInst]
+        set name constant_tie_[incr retied]
+        set cell [odb::dbInst_create $block [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]] $name]
+        set box [$load getBBox]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        set wire [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $wire
+        [$cell findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $wire
+    }
+    foreach gate $gates {
+        set outputs {}
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $gate
+        foreach output $outputs { odb::dbNet_destroy $output }
+        incr dropped
+    }
+    # A tie cell left with no load goes too
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+set result [route_edits $rules $out/drc_constants.rpt]
+puts "eco: $retied loads of constant trees on tie cells of their own, $dropped buffers and inverters removed, routed again: $result"
+
 # Count what changed
 set added 0
 set resized 0
