@@ -805,8 +805,9 @@ fast corner anywhere in the slow window. The register clock path therefore
 carries a delay wire, which keeps about half of its delay at the fast corner
 (section "Clock"), and the memories keep 0.4 ns at the fast corner from
 about 0.8 ns at the slow corner. On the routed layout, with each corner
-timed on the wires as sign-off extracts them, the memories lead by 0.806 to
-0.987 ns at the slow corner and 0.401 to 0.487 ns at the fast corner. The
+timed on the wires as sign-off extracts them, the memories lead by
+0.869 to 0.982 ns at the slow corner and 0.417 to 0.483 ns at the fast corner (run
+signoff-75aa0b9). The
 early edge also adds to the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack
 on the paths into the macros. Without the early clock, the 3,300 input pins
 of the 22 macros (150 each, counting both ports) would need hold buffers far
@@ -863,14 +864,16 @@ from south to north:
        south, with gaps for the north pins
 
 Rows S1 and S2 lie against each other. Their spare width forms one gap of at
-least 60 um at the centre (61.0 um), which carries the receive data of
+least 60 um at the centre (60.5 um), which carries the receive data of
 channels 3 to 7 and the read data of channels 0 to 2 north, with TopMetal1
 over the macros. Within each group of three the macros of these rows stand
-4.8 um apart, and those gaps are closed to wires on Metal2 to Metal4: each
-lies across two gcells that the macros mostly fill, and global routing
-overfilled them at their mouths (run record "The narrowest core for two rows
-of six"). Channel B is 244.6 um tall, so that the wires leaving the centre
-gap spread east and west within it. Row S3's gaps carry its read data and
+1.92 um apart, the least that the kit's NWell spacing (rule NW.b1, 1.8 um)
+allows, since each macro's NWell and Metal3 reach its side edges. Those
+gaps are closed to wires on Metal2 to Metal4: a gap lies across two gcells
+that the macros mostly fill, and global routing overfilled such gaps at
+their mouths (run record "The narrowest core for two rows of six").
+Channel B is 251.8 um tall, so that the wires leaving the centre gap spread
+east and west within it (run record "The 2,568 um core"). Row S3's gaps carry its read data and
 the reference north. Each row's pin edge lies 0.3 um above a line of the
 global routing grid (7.2 um gcells), and row S3's macros start 0.48 um past
 one, so that no gcell at a pin edge or gap side is cut into a small share
@@ -880,13 +883,14 @@ beside macros, whose rows are removed too, so that no Metal1 rail brings the
 core grid's via stacks next to a memory's own grid. The floorplan script
 finds every macro and pin by query.
 
-The die is 2,659.7 by 1,772.8 um with a core of 2,580.0 by 1,719.9 um. The
+The die is 2,647.7 by 1,765.3 um with a core of 2,568.0 by 1,712.3 um. The
 final layout of commit 3f77e5b held 1.64 mm2 of cells, with the scan
 flip-flops, the clock tree and the repairs in; at 63% with the macros that
-area gives a core 2,550 um wide, narrower than the 2,579 um that two rows of
-six macros with 4.8 um spacings and the 60 um centre gap need. The core is
-therefore the narrowest that holds the two rows, at 2,580 um, which gives
-about 61.3% utilization. Floorplans with five macro rows at 63% were tried
+area gives a core 2,550 um wide, narrower than the 2,567.5 um that two rows
+of six macros with 1.92 um spacings and the 60 um centre gap need. The core
+is therefore the narrowest that holds the two rows, at 2,568 um, which gives
+60.5% utilization at placement and about 62.5% on the routed layout, inside
+the floorplan check's band of 60 to 66%. Floorplans with five macro rows at 63% were tried
 and overflowed global routing by 1,699 tracks and more, because the
 correlation feed gathers the read data of all eight channels from both ends
 of the die (run record "Five-row floorplan at 63% utilization"). Two rows
@@ -924,8 +928,11 @@ cannot cross the other rail's straps on that layer, and the grid is made of
 two interleaved combs. VDD has a TopMetal1 bar along the north edge that joins
 its three north taps and every VDD strap, and its south taps land on three of
 its straps. VSS is the mirror image with its bar along the south edge.
-Metal5 straps cross the macros and tie their Metal4 supply pins to the straps
-above, and Metal1 rails feed the rows. Each rail joins each strap above it
+The straps are 8 um wide, one every 54 um, which leaves 85% of
+TopMetal1 to the wires that cross the macro rows: with 10 um straps the
+centre gap of rows S1 and S2 overflowed on the 2,568 um core (run record
+"The 2,568 um core"). Metal5 straps cross the macros and tie their Metal4
+supply pins to the straps above, and Metal1 rails feed the rows. Each rail joins each strap above it
 through a via stack of four cuts, which leaves most of the Metal2 and Metal4
 tracks under the straps to signals. No decap cells are used, because the
 kit's decap cells break DRC rule M1.b.
@@ -943,7 +950,10 @@ and back twice, held 20 um inside the core, which deepens the tree by about
 small buffer more. The memory clocks branch from strong buffers of their
 own on the gate's output (at most seven memories on each, for the kit's
 fanout limit of 8), behind small buffers that bring the roots to about
-1.6 ns ahead of the registers. Each branch has a repeater about every 250 um,
+1.6 ns ahead of the registers. The group's middle memory sets how many; a
+group with a branch that stays under the window with the fastest buffer
+loses the small buffer next to its gate, and its branches are trimmed
+again. Each branch has a repeater about every 250 um,
 routed on Metal4 to TopMetal1, and one buffer beside its macro. An
 unbuffered branch of a millimetre keeps most of its wire delay at the fast
 corner, where it would take the lead that the delay wire gives, so the
@@ -999,7 +1009,12 @@ Rows S1 and S2 each hold six macros, 6 x 416.64 = 2,500 um, and need the
 central gap of at least 60 um, so the core must be at least 2,560 um wide. A
 3:2 core of that width is 4.37 mm2, which at 63% holds 2.75 mm2, or 1.66 mm2
 of placed cells beside the macros. If the placed area gives a narrower core,
-the macro rows are rearranged before the outline is frozen.
+the macro rows are rearranged before the outline is frozen. The macros
+cannot abut (section "Floorplan"), and with the 1.92 um that the kit's NWell
+spacing asks between them the floor is 2,567.5 um. The placed area gave 2,550
+um; five rearranged macro rows overflowed global routing (run record
+"Five-row floorplan at 63% utilization"), so the core is the 2,568 um floor
+itself.
 
 Band heights
 ------------

@@ -28,7 +28,7 @@ repair_routed 3 0.4 $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -ca
 # Constant trees. The repairs buffer some tie cells' nets like any other, and
 # the flow's timer checks no slew on a constant, while sign-off does: on the
 # layout of commit fe3b3aa a sg13g2_buf_1 behind a tie cell drove 0.13 pF to
-# a memory's BIST mask pin and two reset pins, at 1.22 ns against 0.595 ns.
+# a memory's BIST mask pin and three reset pins, at 1.22 ns against 0.595 ns.
 # Each load behind a buffer or inverter of such a tree gets a tie cell of its
 # own beside it, and the tree's buffers and inverters go.
 proc constant_tree {net value} {

@@ -144,3 +144,18 @@ clk-l,2026-12-24,clk-j with the delay wire on Metal4 and Metal5,final,0.253,,0.1
 ci-7d862ae,2026-12-24,7d862ae,eco (CI flow),0.408,,0.104,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 25 min, exit 0; eco.def identical to clk-k's"
 signoff-7d862ae,2026-12-24,7d862ae,whole sign-off (make signoff),0.225,,0.110,0,0,1642760,"SIGNOFF PASS in 74 min, 28 checks; shift setup +0.245 ns; IR 0.69% VDD and 0.77% VSS at 146.97 mW; shift IR 0.375% and 0.468% at 35.32 mW; hold cells 1.44%; memory clock on sign-off's wires 0.806 to 0.987 ns slow and 0.401 to 0.487 ns fast, 22 of 22 in the window; eco.def identical to ci-7d862ae's"
 ci-f432322,2026-12-24,f432322,eco (CI flow),0.408,,0.104,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 24 min, exit 0; eco.def identical to signoff-7d862ae's"
+n68-a,2026-12-25,"b386127 with a 2,568 um core, 1.92 um spacings",route,-0.141,,-0.031,9,0,,"channel B 244.6 um, 10 um straps; 6 tracks in channel B east of the landing area, 3 in the centre gap"
+n68-b,2026-12-25,n68-a with channel B 251.8 um,route,-0.158,,-0.121,24,0,,all overflow in the centre gap
+n68-c,2026-12-25,n68-a with channel B 259.0 um,route,-0.397,,-0.053,0,0,,floorplan check failed supply_pins_VSS: VSS straps end 12.7 um below the core's top
+n68-c2,2026-12-25,n68-c with the far-edge supply pins found within 15 um,final,0.329,,0.109,0,0,,"hold cells 1.54%; memory clock on sign-off's wires: bank 13 0.850 ns slow, 0.392 ns fast, outside the window"
+n68-c3,2026-12-25,n68-c2 with a second memory root one delay stage up,cts (stopped),,,,,,,the second root loaded a sg13g2_buf_1 delay stage and made its group about 0.1 ns later; stopped
+n68-c4,2026-12-25,n68-c2 with a delay stage dropped for a group whose branch lags,eco,0.414,,0.1,3,0,,hold cells 0.80%; layout check failed on the overflow (channel B and control band)
+n68-d,2026-12-25,n68-c4 with 100 global routing rounds,eco,0.414,,0.1,3,0,,same route as n68-c4; the router stopped after 40 rounds
+n68-e,2026-12-25,n68-c4 with channel B 266.2 um,eco,0.364,,0.102,10,0,,overflow in the centre gap; hold cells 1.16%
+n68-f,2026-12-25,n68-c4 with 8 um straps,final,0.403,,0.103,0,0,,"hold cells 1.38%; memory clock: bank 15 0.400 ns fast (under 0.4 unrounded), outside the window"
+n68-g,2026-12-25,n68-f with channel B 266.2 um,final,0.385,,0.1,0,0,,"hold cells 1.45%; memory clock 22 of 22, fast 0.408 ns and more"
+n68-h,2026-12-25,n68-f with channel B 251.8 um (commit fe3b3aa),final,0.422,,0.107,0,0,,"hold cells 1.55%; memory clock 22 of 22, 0.873 to 0.982 ns slow, 0.416 ns and more fast; utilization 60.5% placed, 62.5% repaired"
+n68-h2,2026-12-25,n68-h with the constant trees retied (commit 75aa0b9),final,0.425,,0.105,0,0,,"7,897 loads on tie cells of their own, 1,726 buffers and inverters removed; utilization 63.5% repaired; sign-off electrical alone 28 of 28"
+signoff-fe3b3aa,2026-12-25,fe3b3aa,whole sign-off (make signoff),0.179,,0.109,0,0,1660050,"SIGNOFF FAIL in 83 min: electrical, 1.22 ns of slew at bank 3's A_BIST_BM[8] on a buffered constant; 27 checks passed, DRC and LVS included; IR 0.86% VDD and 0.81% VSS at 148.39 mW"
+signoff-75aa0b9,2026-12-25,75aa0b9,whole sign-off (make signoff),0.243,,0.109,0,0,1705220,"SIGNOFF PASS in 91 min at seven threads, 28 checks; shift setup +0.307 ns; IR 0.85% VDD and 0.82% VSS at 148.30 mW; shift IR 0.414% and 0.599% at 36.05 mW; hold cells 1.51%; utilization 60.5% placed, 63.5% final; memory clock on sign-off's wires 0.869 to 0.982 ns slow and 0.417 to 0.483 ns fast, 22 of 22 in the window"
+ci-75aa0b9,2026-12-25,75aa0b9,eco (CI flow),0.425,,0.105,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 30 min beside signoff-75aa0b9, exit 0; eco.def identical to signoff-75aa0b9's"

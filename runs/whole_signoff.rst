@@ -420,3 +420,57 @@ Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate lev
 signoff-d0969a1        +0.334     +0.111    pass           0     pass   pass           0.63%
 signoff-7d862ae        +0.225     +0.110    pass           0     pass   pass           0.69%
 ====================== ========== ========= ============== ===== ====== ============== ==========
+
+Runs on the 2,568 um core
+-------------------------
+
+Runs ``signoff-fe3b3aa`` and ``signoff-75aa0b9`` are ``make signoff`` from
+clean checkouts of commits fe3b3aa (eight threads) and 75aa0b9 (seven
+threads) with an empty ``HOME``. Both have the 2,568 um core with 1.92 um
+macro spacings, channel B 251.8 um tall and 8 um straps (run record "The
+2,568 um core"). Run ``signoff-fe3b3aa`` took 83 minutes and failed the
+electrical check on one constant net::
+
+    FAIL  electrical   19 of 28 items passed, 574 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_mem.u_bank[3].u_ram.u_macro/A_BIST_BM[8] 1.22 ns (at most 0.5952)
+    SIGNOFF FAIL lacebark_tce (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Everything else passed, DRC with the 1.92 um spacings and LVS included.
+Commit 75aa0b9 gives every load of a buffered constant a tie cell of its
+own in the routed repair (same record, section "Sign-off of commit fe3b3aa:
+a constant net"). Run ``signoff-75aa0b9`` took 91 minutes, beside
+continuous integration of the same commit at six threads (run
+``ci-75aa0b9``), whose ECO database was identical, and gave::
+
+    PASS  electrical   28 of 28 items passed, 711 s
+    PASS  lvs          10 of 10 items passed, 1126 s
+    PASS  ir           2 of 2 items passed, 1772 s
+    PASS  mutants      2 of 2 items passed, 2679 s
+    PASS  drc          3 of 3 items passed, 4171 s
+    SIGNOFF PASS lacebark_tce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.243 ns in ``func`` and ``bist``, on the bank select into
+bank 6's ``A_MEN``, and +0.307 ns in ``shift``, on ``scan_en`` into group
+3's clock gate, at the slow corner. Hold is +0.109 ns at the fast corner in
+every mode, power 148.30 mW in the window, and IR drop 0.85% (10.2 mV) on
+VDD and 0.82% (9.81 mV) on VSS with the 8 um straps. The scan shift IR is
+0.414% on VDD and 0.599% on VSS at 36.05 mW. Hold cells take 1.51% of the
+cell area, utilization is 60.5% at placement and 63.5% on the final layout,
+and the memory clock report has all 22 memories in the window on sign-off's
+wires, 0.869 to 0.982 ns at the slow corner and 0.417 to 0.483 ns at the
+fast corner. Nothing stands in ``signoff/pending``.
+
+A stricter copy of the kit's antenna deck, made at run time from the kit's
+own by changing how it credits protection diodes, ran on the GDS of runs
+``signoff-7d862ae`` and ``signoff-fe3b3aa`` with KLayout (26 and 31
+minutes) and reported no marker in any of its 31 rule categories. It is a probe, run by hand, and not one of the project's
+checks; it was not run on the GDS of commit 75aa0b9, whose changes are tie
+cells beside their loads.
+
+====================== ========== ========= ============== ===== ====== ============== ==========
+Run                    Setup (ns) Hold (ns) Crossings      DRC   LVS    Gate level     IR (VDD)
+====================== ========== ========= ============== ===== ====== ============== ==========
+signoff-7d862ae        +0.225     +0.110    pass           0     pass   pass           0.69%
+signoff-fe3b3aa        +0.179     +0.109    pass           0     pass   pass           0.86%
+signoff-75aa0b9        +0.243     +0.109    pass           0     pass   pass           0.85%
+====================== ========== ========= ============== ===== ====== ============== ==========
