@@ -109,3 +109,10 @@ load_ff = 30.0
 [[goal]]
 figure = "bench_element_cycles"
 max = 15500
+
+# Outline at RTL freeze: 3:2, long axis west to east. At 63% utilization the
+# core would be narrower than two rows of six macros need, so the rows set the
+# core at 2,568.0 x 1,712.3 um and the die at 2,647.7 x 1,765.3 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4674000
