@@ -50,8 +50,8 @@ GRID_KEY := $(call key,flow/setup.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/report_place.tcl,$(GRID_KEY) $(PLACE_DENSITY) $(REPAIR_DESIGN_ARGS))
 SCAN_KEY := $(call key,flow/setup.tcl flow/scan_stitch.tcl flow/write_chains.tcl,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/setup.tcl flow/cts.tcl flow/modes.tcl flow/report_clock.tcl flow/report_slack.tcl $(CONSTRAINTS),$(SCAN_KEY) $(HOLD_MARGIN))
-ROUTE_KEY := $(call key,flow/setup.tcl flow/route.tcl flow/modes.tcl flow/router_check.tcl tools/router.tcl flow/report_slack.tcl,$(CTS_KEY) $(ROUTE_OVERFLOW_TRIAL))
-ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/clock_trim.tcl flow/report_clock.tcl tools/edits.tcl flow/modes.tcl flow/router_check.tcl tools/router.tcl flow/report_slack.tcl,$(ROUTE_KEY) $(HOLD_MARGIN))
+ROUTE_KEY := $(call key,flow/setup.tcl flow/route.tcl flow/modes.tcl flow/router_check.tcl tools/router.tcl flow/report_slack.tcl flow/parasitics.tcl flow/report_routed.tcl,$(CTS_KEY) $(ROUTE_OVERFLOW_TRIAL))
+ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/clock_trim.tcl flow/report_clock.tcl tools/edits.tcl flow/modes.tcl flow/router_check.tcl tools/router.tcl flow/report_slack.tcl flow/parasitics.tcl flow/report_routed.tcl,$(ROUTE_KEY) $(HOLD_MARGIN))
 FINAL_KEY := $(call key,flow/setup.tcl flow/final.tcl flow/write_chains.tcl flow/router_check.tcl tools/router.tcl,$(ECO_KEY))
 GDS_KEY := $(call key,flow/merge_gds.py,$(FINAL_KEY))
 
@@ -108,12 +108,14 @@ $(BUILD)/cts/done.$(CTS_KEY): | $(BUILD)/scan/done.$(SCAN_KEY)
 $(BUILD)/route/done.$(ROUTE_KEY): | $(BUILD)/cts/done.$(CTS_KEY)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_INPUT=$(BUILD)/cts/cts.odb FLOW_OUTPUT=$(@D) $(PNR) flow/route.tcl 2>&1 | tee $(@D)/route.log
+	FLOW_INPUT=$(@D)/routed.odb FLOW_OUTPUT=$(@D) $(PNR) flow/report_routed.tcl 2>&1 | tee $(@D)/report.log
 	touch $@
 
 # Timing repair on the routed layout
 $(BUILD)/eco/done.$(ECO_KEY): | $(BUILD)/route/done.$(ROUTE_KEY)
 	rm -rf $(@D) && mkdir -p $(@D)
 	FLOW_INPUT=$(BUILD)/route/routed.odb FLOW_OUTPUT=$(@D) $(PNR) flow/eco.tcl 2>&1 | tee $(@D)/eco.log
+	FLOW_INPUT=$(@D)/eco.odb FLOW_OUTPUT=$(@D) $(PNR) flow/report_routed.tcl 2>&1 | tee $(@D)/report.log
 	touch $@
 
 # Fill and the final DEF

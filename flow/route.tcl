@@ -99,7 +99,3 @@ check_antennas -report_file $out/antenna.rpt
 write_db $out/routed.odb
 write_def $out/routed.def
 puts "route: wrote $out/routed.odb"
-
-# Timing on the routed design
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-source flow/report_slack.tcl
