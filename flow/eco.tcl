@@ -16,14 +16,22 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup, hold and limits on extracted wires, routing each round
-# incrementally. A round that makes timing worse is taken back.
-# Sign-off extracts 12% more capacitance at the slow corner than these rules
-# give, and on long wires behind small cells its delays run further ahead.
-# The BIST compare into u_mbist.fail timed +0.294 ns here and +0.031 ns there
-# on the layout of commit e8eee48, and +0.320 ns against -0.038 ns on that of
-# commit 363201b, so setup aims 0.4 ns high and the limits keep a margin.
-repair_routed 3 0.4 $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -cap_margin 15}
+# Repair setup, hold and limits on the slow corner's wires as sign-off
+# extracts them, routing each round incrementally. A round that makes timing
+# worse is taken back. One extraction serves every scene, so the fast
+# scenes see the slow corner's capacitance too; their hold slack read so
+# stayed within 0.004 ns of that on the fast corner's wires (run n70-c).
+source flow/parasitics.tcl
+set database_vias [lef_via_resistance]
+set rules [write_corner_rules $out/rules_slow.rules slow]
+
+# On these wires the flow's timer reads less setup slack than sign-off: on
+# the final layout of commit 75aa0b9 the twenty worst sign-off paths of each
+# mode read 0.095 to 0.287 ns less at both corners, and none read more (run
+# n70-a). Hold read within 0.042 ns below and 0.001 ns above. The aim keeps
+# 0.05 ns of setup for paths outside that sample.
+set setup_aim 0.05
+repair_routed 3 $setup_aim $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -cap_margin 15}
 
 # Constant trees. The repairs buffer some tie cells' nets like any other, and
 # the flow's timer checks no slew on a constant, while sign-off does: on the
@@ -140,11 +148,9 @@ set channel [open $out/violations.txt w]
 puts $channel $violations
 close $channel
 
-# Save the stage
+# Save the stage with the database's via values
+restore_via_resistance $database_vias
+file delete $rules
 write_db $out/eco.odb
 write_def $out/eco.def
 puts "eco: wrote $out/eco.odb"
-
-# Timing on the repaired layout
-extract_parasitics -for_timing -ext_model_file $rules
-source flow/report_slack.tcl
