@@ -8,7 +8,16 @@ HANDOFF_MODES := func shift bist
 
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
-HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+
+# Timing models as mode_corner. The functional models keep their names
+# without the mode. The BIST mode has the functional clocks, ports and
+# budgets, and its models came out equal to the functional ones, so it has
+# none of its own.
+HANDOFF_MODELS := func_slow func_typical func_fast shift_slow shift_fast
+model_mode = $(word 1,$(subst _, ,$(1)))
+model_corner = $(word 2,$(subst _, ,$(1)))
+model_file = $(HANDOFF)/$(DESIGN)_$(patsubst func_%,%,$(1)).lib
+HANDOFF_LIBERTY := $(foreach model,$(HANDOFF_MODELS),$(call model_file,$(model)))
 
 # The views are redone when the final layout or their scripts change
 HANDOFF_KEY := $(call key,flow/setup.tcl flow/modes.tcl flow/parasitics.tcl flow/handoff.tcl $(CONSTRAINTS),$(FINAL_KEY))
@@ -31,11 +40,12 @@ $(HANDOFF)/views.$(HANDOFF_KEY): | final
 	    $(PNR) flow/handoff.tcl 2>&1 | tee $(@D)/handoff.log
 	touch $@
 
-# Timing model of each corner, in a session of its own
+# Timing model of each mode and corner, in a session of its own
 $(HANDOFF)/liberty_%.$(LIBERTY_KEY): $(HANDOFF)/views.$(HANDOFF_KEY)
 	rm -f $(@D)/liberty_$*.*
-	@echo "handoff: timing model at the $* corner"
-	HANDOFF_CORNER=$* THREADS=$(HANDOFF_THREADS) FLOW_INPUT=$(HANDOFF_DATABASE) FLOW_OUTPUT=$(@D) \
+	@echo "handoff: timing model of the $(call model_mode,$*) mode at the $(call model_corner,$*) corner"
+	HANDOFF_MODE=$(call model_mode,$*) HANDOFF_CORNER=$(call model_corner,$*) THREADS=$(HANDOFF_THREADS) \
+	    FLOW_INPUT=$(HANDOFF_DATABASE) FLOW_OUTPUT=$(@D) \
 	    $(PNR) flow/handoff_liberty.tcl 2>&1 | tee $(@D)/liberty_$*.log
 	touch $@
 
@@ -51,7 +61,7 @@ handoff-sdc: $(HANDOFF)/views.$(HANDOFF_KEY)
 handoff-spef: $(HANDOFF)/views.$(HANDOFF_KEY)
 	@$(call handoff_present,$(HANDOFF_SPEF))
 
-handoff-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/liberty_$(corner).$(LIBERTY_KEY))
+handoff-liberty: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/liberty_$(model).$(LIBERTY_KEY))
 	@$(call handoff_present,$(HANDOFF_LIBERTY))
 
 handoff-gds: gds

@@ -1,7 +1,8 @@
-# Timing model of one corner
+# Timing model of one mode at one corner
 
 set_thread_count $::env(THREADS)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set out $::env(FLOW_OUTPUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memory RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -24,15 +25,20 @@ read_liberty $kit/sg13g2_sram/lib/$memories.lib
 read_db $::env(FLOW_INPUT)
 read_spef $out/lacebark_tce_$corner.spef
 
-# Functional constraints on the built tree
+# Constraints of the mode on the built tree
+if {$mode ni {func shift bist}} {
+    error "handoff: unknown mode '$mode', expected func, shift or bist"
+}
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Annotation and slack of the corner
 report_parasitic_annotation
 report_checks -path_delay min_max -format end -group_path_count 1 -digits 3
 
-# Model
-write_timing_model -library_name lacebark_tce_$corner -cell_name lacebark_tce $out/lacebark_tce_$corner.lib
-puts "handoff: wrote $out/lacebark_tce_$corner.lib"
+# Model. The functional models keep the names that they had before the
+# other modes got models of their own.
+set name [expr {$mode eq "func" ? "lacebark_tce_$corner" : "lacebark_tce_${mode}_$corner"}]
+write_timing_model -library_name $name -cell_name lacebark_tce $out/$name.lib
+puts "handoff: wrote $out/$name.lib, $mode mode at the $corner corner"
