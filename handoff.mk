@@ -76,28 +76,38 @@ handoff-chains: final
 	cp -p $(BUILD)/final/chains.txt $(HANDOFF)/$(DESIGN)_chains.txt
 	@$(call handoff_present,$(HANDOFF)/$(DESIGN)_chains.txt)
 
-# Every view, then the ports of the netlist against the LEF and each model
+# Every view, then the ports of the netlist against the LEF and each model,
+# and each model against its mode and corner
 handoff: handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc handoff-chains
 	python3 flow/check_handoff.py --netlist $(HANDOFF)/$(DESIGN).v --lef $(HANDOFF)/$(DESIGN).lef \
 	    --liberty $(HANDOFF_LIBERTY)
 
-# A copy of a view in folder $(2) without pin $(3) must fail the check
-# with that pin named
+# A bad copy of a view in folder $(2) must fail the check with finding $(3)
 HANDOFF_TEST := $(HANDOFF)/test
 handoff_must_fail = if python3 flow/check_handoff.py $(1) > $(2)/check.log 2>&1; then \
         cat $(2)/check.log; echo "test-handoff: FAIL, the check passed $(4)"; exit 1; \
     fi; \
-    grep -F "port $(3) is missing" $(2)/check.log || { cat $(2)/check.log; echo "test-handoff: FAIL, $(4) gave no finding on $(3)"; exit 1; }; \
+    grep -F "$(3)" $(2)/check.log || { cat $(2)/check.log; echo "test-handoff: FAIL, $(4) gave no finding '$(3)'"; exit 1; }; \
     echo "test-handoff: $(4) fails, as it must"
 
 test-handoff: handoff-lef handoff-netlist handoff-liberty
-	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/lef $(HANDOFF_TEST)/liberty
+	rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/lef $(HANDOFF_TEST)/liberty $(HANDOFF_TEST)/arcs $(HANDOFF_TEST)/corner
+
 	python3 tests/handoff/remove_pin.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_TEST)/lef/$(DESIGN).lef tdo
 	$(call handoff_must_fail,--netlist $(HANDOFF)/$(DESIGN).v --lef $(HANDOFF_TEST)/lef/$(DESIGN).lef \
-	    --liberty $(HANDOFF_LIBERTY),$(HANDOFF_TEST)/lef,tdo,the LEF without a pin)
+	    --liberty $(HANDOFF_LIBERTY),$(HANDOFF_TEST)/lef,port tdo is missing,the LEF without a pin)
+
 	python3 tests/handoff/remove_pin.py $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF_TEST)/liberty/$(DESIGN)_fast.lib 'scan_out[3]'
 	$(call handoff_must_fail,--netlist $(HANDOFF)/$(DESIGN).v --lef $(HANDOFF)/$(DESIGN).lef \
-	    --liberty $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_typical.lib $(HANDOFF_TEST)/liberty/$(DESIGN)_fast.lib,$(HANDOFF_TEST)/liberty,scan_out[3],the fast model without a pin)
+	    --liberty $(filter-out %/$(DESIGN)_fast.lib,$(HANDOFF_LIBERTY)) $(HANDOFF_TEST)/liberty/$(DESIGN)_fast.lib,$(HANDOFF_TEST)/liberty,port scan_out[3] is missing,the fast model without a pin)
+
+	python3 tests/handoff/remove_arcs.py $(HANDOFF)/$(DESIGN)_shift_fast.lib $(HANDOFF_TEST)/arcs/$(DESIGN)_shift_fast.lib 'scan_out[9]'
+	$(call handoff_must_fail,--netlist $(HANDOFF)/$(DESIGN).v --lef $(HANDOFF)/$(DESIGN).lef \
+	    --liberty $(filter-out %/$(DESIGN)_shift_fast.lib,$(HANDOFF_LIBERTY)) $(HANDOFF_TEST)/arcs/$(DESIGN)_shift_fast.lib,$(HANDOFF_TEST)/arcs,scan_out[9] has no rising_edge arc from clk,the fast shift model without the arcs of a scan output)
+
+	python3 tests/handoff/slow_as_fast.py $(HANDOFF)/$(DESIGN)_shift_slow.lib $(HANDOFF)/$(DESIGN)_shift_fast.lib $(HANDOFF_TEST)/corner/$(DESIGN)_shift_fast.lib
+	$(call handoff_must_fail,--netlist $(HANDOFF)/$(DESIGN).v --lef $(HANDOFF)/$(DESIGN).lef \
+	    --liberty $(filter-out %/$(DESIGN)_shift_fast.lib,$(HANDOFF_LIBERTY)) $(HANDOFF_TEST)/corner/$(DESIGN)_shift_fast.lib,$(HANDOFF_TEST)/corner,minimum_period of clk from clk is,the fast shift model with the slow delays)
 
 clean-handoff:
 	rm -rf $(HANDOFF)
