@@ -159,7 +159,7 @@ def check_model(path, model):
     if Path(path).stem != name:
         faults.append(f"{path}: library {name} is in a file of another name")
     for quantity, expected in zip(("nom_voltage", "nom_temperature"), CORNERS[corner]):
-        if abs(nominal[quantity] - expected) > 1e-6:
+        if not abs(nominal[quantity] - expected) <= 1e-6:
             faults.append(f"{path}: {quantity} is {nominal[quantity]}, the {corner} corner has {expected}")
 
     # Scan ports are timed in shift alone
@@ -181,13 +181,23 @@ def check_model(path, model):
 
 
 def compare_corners(models):
-    """Every delay, period and pulse width of a mode must shrink from the slow to the fast corner"""
+    """The corners of a mode must have the same arcs, and every delay, period
+    and pulse width must shrink from the slow to the fast corner"""
     faults = []
     for mode in sorted({mode for mode, _ in models}):
         order = [corner for corner in ("slow", "typical", "fast") if (mode, corner) in models]
         if "slow" not in order or "fast" not in order:
             faults.append(f"{mode} mode: models at {' and '.join(order)} only, the slow and fast corners are both needed")
         for slower, faster in zip(order, order[1:]):
+            kinds = {}
+            for corner in (slower, faster):
+                path, arcs = models[(mode, corner)]
+                kinds[corner] = {(arc["pin"], arc["related"], arc["type"]) for arc in arcs}
+            for corner, other in ((slower, faster), (faster, slower)):
+                for pin, related, kind in sorted(kinds[corner] - kinds[other]):
+                    faults.append(f"{models[(mode, other)][0]}: no {kind} arc of {pin} from {related}, "
+                                  f"which the {corner} model has")
+
             delays = {}
             for corner in (slower, faster):
                 path, arcs = models[(mode, corner)]
