@@ -37,8 +37,7 @@ set_propagated_clock [all_clocks]
 report_parasitic_annotation
 report_checks -path_delay min_max -format end -group_path_count 1 -digits 3
 
-# Model. The functional models keep the names that they had before the
-# other modes got models of their own.
+# Model, named by mode and corner, the functional ones by corner alone
 set name [expr {$mode eq "func" ? "lacebark_tce_$corner" : "lacebark_tce_${mode}_$corner"}]
 write_timing_model -library_name $name -cell_name lacebark_tce $out/$name.lib
 puts "handoff: wrote $out/$name.lib, $mode mode at the $corner corner"
