@@ -172,9 +172,11 @@ test-clock-final: clock-final
 	    echo "test-clock-final: the stale-row case is not run, since the window is open on this layout"; \
 	fi
 
-# Picture of the placed layout
-picture: place
-	PICTURE_DEF=$(BUILD)/place/placed.def PICTURE_PNG=$(BUILD)/place/placed.png $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD)/place/picture.log
+# Floorplan picture of the final layout for the README, without wires or
+# the power grid
+picture: final
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/layout.png 2>&1 | tee $(BUILD)/final/picture.log
+	cp $(BUILD)/final/layout.png doc/layout.png
 
 # Floorplan targets on the placed layout
 check-floorplan: place
