@@ -184,3 +184,11 @@ Known limits
   first path group (the reset's recovery checks) instead of the worst of all
   groups, so the flow's setup figures in earlier rows of the run table are
   that group's slack. Sign-off rows are not affected.
+- The firing-code bus registers are placed in the north east of the core, in
+  the final DEF of run ``signoff-75aa0b9``: stage 1 between 2,011 and
+  2,374 um from the west edge and stage 2 between 2,388 and 2,591 um. The
+  specification (sections "Calibration control and element hand-off",
+  "Routing and power" and "Bus corridor") places stage 1 at one third of the width and stage 2 at two
+  thirds, with segments of about 870 um, and no script of the flow places
+  them. The input segment from the west edge is therefore about 2,000 um
+  long. Sign-off timing passed with it (run ``signoff-75aa0b9``).
