@@ -190,5 +190,5 @@ Known limits
   specification (sections "Calibration control and element hand-off",
   "Routing and power" and "Bus corridor") places stage 1 at one third of the width and stage 2 at two
   thirds, with segments of about 870 um, and no script of the flow places
-  them. The input segment from the west edge is therefore about 2,000 um
+  them. The input segment from the west edge is therefore at least 2,000 um
   long. Sign-off timing passed with it (run ``signoff-75aa0b9``).
