@@ -180,6 +180,19 @@ picture: final
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/layout.png 2>&1 | tee $(BUILD)/final/picture.log
 	cp $(BUILD)/final/layout.png doc/layout.png
 
+# The flow's timing on the paths of the last whole sign-off run, on the
+# flow's own wires and on sign-off's
+CORRELATE := $(BUILD)/correlate
+CORRELATE_TIMING ?= build/signoff/$(DESIGN)/timing
+.PHONY: correlate
+correlate: final
+	rm -rf $(CORRELATE) && mkdir -p $(CORRELATE)
+	python3 flow/correlate.py paths --timing $(CORRELATE_TIMING) --output $(CORRELATE)/paths.txt
+	CORRELATE_PATHS=$(CORRELATE)/paths.txt FLOW_INPUT=$(BUILD)/final/$(DESIGN).odb FLOW_OUTPUT=$(CORRELATE) \
+	    $(PNR) flow/correlate.tcl > $(CORRELATE)/correlate.log 2>&1
+	rm -f $(CORRELATE)/wires_*.spef
+	python3 flow/correlate.py table --timing $(CORRELATE_TIMING) --flow $(CORRELATE) --output $(CORRELATE)/table.rst
+
 # Floorplan targets on the placed layout
 check-floorplan: place
 	python3 flow/check_floorplan.py $(BUILD)/place/placed.def
