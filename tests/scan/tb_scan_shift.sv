@@ -53,6 +53,7 @@ module tb_scan_shift;
   integer seed = 32'h5ca1_ab1e;
   int     errors = 0;
   string  dump_file = "";
+  bit     shared_edge = 1'b0;
   int     shift_edge = 0;
   int     pulses [4] = '{0, 0, 0, 0};
   int     measured [16];
@@ -112,12 +113,16 @@ module tb_scan_shift;
   endtask
 
   // Shift every group count times. Group g takes edges 4i + g + 1, so its
-  // chains get their next bit and are checked before that edge.
+  // chains get their next bit and are checked before that edge. With
+  // +shared_edge every group takes group 0's edges 4i + 1 instead.
   task automatic shift(input int count, input string phase);
+    logic [3:0] taking;
     for (int i = 0; i < count; i++) begin
       for (int g = 0; g < 4; g++) begin
-        for (int k = 0; k < 4; k++) begin
-          int c = 4 * g + k;
+        taking = shared_edge ? (g == 0 ? 4'b1111 : 4'b0000) : 4'b0001 << g;
+        for (int c = 0; c < 16; c++) begin
+          if (!taking[c / 4])
+            continue;
           if (checked[c][i] && scan_out[c] !== expected[c][i])
             fail($sformatf("%s: scan_out[%0d] is %b before shift %0d, expected %b", phase, c, scan_out[c], i, expected[c][i]));
           if (scan_out[c] === 1'b1 && measured[c] < 0)
@@ -130,8 +135,8 @@ module tb_scan_shift;
         clk = 1'b1;
         #(CLK_HALF);
         clk = 1'b0;
-        if (edge_groups !== 4'b0001 << ((shift_edge - 1) % 4))
-          fail($sformatf("%s: shift edge %0d clocked groups %b, expected only group %0d", phase, shift_edge, edge_groups, (shift_edge - 1) % 4));
+        if (edge_groups !== taking)
+          fail($sformatf("%s: shift edge %0d clocked groups %b, expected %b", phase, shift_edge, edge_groups, taking));
       end
     end
   endtask
@@ -181,6 +186,10 @@ module tb_scan_shift;
 
     // Program SCAN_CFG: scan mode, stagger and all four groups
     $timeformat(-9, 1, " ns", 1);
+    if ($test$plusargs("shared_edge")) begin
+      shared_edge = 1'b1;
+      $display("scan-sim: every group is expected on group 0's shift edges");
+    end
     $display("scan-sim: programming SCAN_CFG through the TAP");
     #(TCK_HALF);
     trst_n = 1'b1;
