@@ -208,3 +208,4 @@ clean-flow:
 include ci.mk
 include handoff.mk
 include shift_ir.mk
+include shift_current.mk
