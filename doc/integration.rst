@@ -729,11 +729,23 @@ memories' fast view is at -55 C).
        tree, hold buffers, tie cells and antenna diodes. It leaves out the
        filler cells and has no supply ports.
    * - ``lacebark_tce_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - each corner, ``func``
-     - Timing model of the routed block, with the 5% derates of the
-       constraints. It covers the functional mode only. It leaves out the
-       maximum delays of the clock-domain crossings and the exceptions
-       with ``-through`` or ``-to``, which can make it too tight.
+     - each corner, ``func`` and ``bist``
+     - Timing model of the routed block in functional mode, with the 5%
+       derates of the constraints. It leaves out paths between internal
+       registers, among them the bounds of the clock-domain crossings, the
+       exceptions with ``-through`` or ``-to``, which can make it too
+       tight, and the scan ports' arcs. The BIST mode has the functional
+       clocks, port budgets and case analysis except the value of the TAP's
+       BIST-start register, which reaches only the TAP's own logic and the
+       first stage of the start synchronizer, so models written in that
+       mode came out equal to these and it has none of its own.
+   * - ``lacebark_tce_shift_slow.lib``, ``_shift_fast.lib``
+     - slow and fast, ``shift``
+     - Timing model in scan shift at the 10 ns shift period, with setup
+       and hold arcs of ``scan_in`` and ``scan_en`` and the clock-to-output
+       arcs of ``scan_out`` against ``clk``, and the APB ports' 20 ns
+       bounds against ``clk``. It leaves out what the functional models
+       leave out. There is no typical model in shift.
    * - ``lacebark_tce_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - each corner
      - Parasitics of all nets, from the nominal extraction with the
@@ -749,3 +761,14 @@ memories' fast view is at -55 C).
    * - ``lacebark_tce_chains.txt``
      - ``shift``
      - Scan chain description of the final layout (section "Scan").
+
+The maximum delays between the asynchronous clocks (APB, TAP and core) lie
+between registers inside the block, so no timing model can carry them. The
+block's sign-off times them in every mode, and the SDC of each mode carries
+them, so that flat timing of the netlist with its SPEF checks them at the
+chip too. ``make test-handoff`` checks that each model has the arcs of its
+mode, that the corners of a mode have the same arcs with every delay
+smaller at the fast corner, and that the netlist, the LEF and the models
+have the same ports. It is seen to fail on a LEF without a pin, a model
+without a pin, a shift model without a scan output's arcs and a fast shift
+model with the slow delays.
