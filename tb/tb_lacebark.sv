@@ -260,18 +260,9 @@ module tb_lacebark;
     finish_bench();
   end
 
-  // select and run the test
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    if ($value$plusargs("seed=%d", seed))
-      random_state = random_state ^ {32'(seed), 32'(seed) * 32'h2545_F491};
-    else
-      random_state = random_state ^ {32'h0, 32'(test_name.len())};
-    drive_idle_inputs();
-    watchdog_ns = test_watchdog_ns(test_name);
-    progress($sformatf("seed %0d, clk period %0.4f ns", seed, clk_period));
-
-    case (test_name)
+  // run one test by name
+  task automatic run_test(input string name);
+    case (name)
       "workload":    test_workload();
       "fullscale":   test_sweep_case("fullscale");
       "phases":      test_phases();
@@ -284,8 +275,38 @@ module tb_lacebark;
       "resets":      test_resets();
       "tap_bist":    test_tap_bist();
       "stress":      test_stress();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "scan_shift":  test_scan_shift();
+      default:       fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // select and run the tests
+  initial begin
+    string run_name = "workload";
+    string tests [$];
+    int    start = 0;
+
+    void'($value$plusargs("test=%s", run_name));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ {32'(seed), 32'(seed) * 32'h2545_F491};
+    else
+      random_state = random_state ^ {32'h0, 32'(run_name.len())};
+    drive_idle_inputs();
+
+    // Sign-off allows twelve bench runs, so a run can name several tests, separated by commas, which run in turn.
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        tests.push_back(run_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    watchdog_ns = 0.0;
+    foreach (tests[i]) watchdog_ns += test_watchdog_ns(tests[i]);
+
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      progress($sformatf("seed %0d, clk period %0.4f ns", seed, clk_period));
+      run_test(test_name);
+    end
 
     finish_bench();
   end
