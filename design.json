@@ -51,11 +51,11 @@
       "+test=long_delay",
       "+test=burst",
       "+test=apb_owners",
-      "+test=fb_reset",
-      "+test=presetn",
+      "+test=presetn,fb_reset",
       "+test=resets",
       "+test=tap_bist",
-      "+test=stress"
+      "+test=stress",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,6 +20,7 @@
   bit           stagger_model = 1;
   logic [3:0]   group_enable_model = 4'hF;
   bit           scan_shift = 0;
+  bit           scan_in_random = 0;
   int           scan_phase = 0;
   bit           group_clocked [0:3];
   bit           functional_edge [0:3];
@@ -349,7 +350,7 @@
 
     // drive the scan inputs
     scan_en = scan_shift;
-    scan_in = scan_shift ? 16'(random32()) : 16'h0000;
+    scan_in = (scan_shift || scan_in_random) ? 16'(random32()) : 16'h0000;
 
     rx_valid = rx_on;
     rx_data = rx_word;

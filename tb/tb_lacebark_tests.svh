@@ -15,6 +15,7 @@
       "resets":      return 1_500_000.0;
       "fb_reset":    return 100_000.0;
       "presetn":     return 300_000.0;
+      "scan_shift":  return 200_000.0;
       default:       return 1_000_000.0;
     endcase
   endfunction
@@ -1193,4 +1194,115 @@
     ready_percent = 10;
     run_fold(case_law_mask);
     progress($sformatf("%0d edges of seq_burst in all", burst_edges_total));
+  endtask
+
+  // scan shift at the test clock
+  localparam real SHIFT_PERIOD_NS = 10.0;
+
+  // The chain lengths come from the chain description of the final layout,
+  // whose longest chains (1 to 3, in group 0) hold 627 flip-flops.
+  localparam int LONGEST_CHAIN = 627;
+
+  // Each group takes every fourth edge, so two loads of the longest chain take eight edges a bit.
+  localparam int SHIFT_EDGES = 8 * LONGEST_CHAIN;
+  localparam int QUIET_EDGES = 200;
+
+  // drive random scan_in with scan_en low and check that scan_out stays low
+  task automatic check_scan_out_quiet(input int edges, input string what);
+    int          wrong = 0;
+    logic [15:0] first_seen = '0;
+    real         first_time = 0.0;
+
+    scan_in_random = 1;
+    for (int i = 0; i < edges; i++) begin
+      wait_cycles(1);
+      #(3.0 * clk_quarter);
+      if (scan_en !== 1'b0) fail($sformatf("%s: scan_en %b while scan_out is checked", what, scan_en));
+      if (scan_out !== 16'h0000) begin
+        if (wrong == 0) begin
+          first_seen = scan_out;
+          first_time = $realtime;
+        end
+        wrong++;
+      end
+    end
+    scan_in_random = 0;
+    if (wrong > 0)
+      fail($sformatf("%s: scan_out not low at %0d of %0d edges, first %04h at %0.1f ns", what, wrong, edges, first_seen, first_time));
+    progress($sformatf("%s: scan_out low at all %0d edges with random scan_in", what, edges));
+  endtask
+
+  // shift every chain twice its longest length with stagger and all groups, then leave scan mode
+  task automatic test_scan_shift();
+    real         window_start_ns;
+    real         window_end_ns;
+    int          edges_before [0:3];
+    int          fb_changes = 0;
+    logic [256:0] fb_last;
+    logic [31:0] value;
+    logic [31:0] word;
+
+    // Run clk at the test clock's period for the whole test, whatever period_ns gives.
+    #(CLK_OFFSET_NS / 2.0);
+    clk_period = SHIFT_PERIOD_NS;
+    clk_quarter = SHIFT_PERIOD_NS / 4.0;
+    progress($sformatf("clk at %0.1f ns, %0d shift edges for a longest chain of %0d", clk_period, SHIFT_EDGES, LONGEST_CHAIN));
+
+    reset_all(300.0);
+    check_scan_out_quiet(QUIET_EDGES, "before scan mode");
+
+    // quiet the link and the checks that scan data would trip
+    seq_checks_on = 0;
+    apb_checks_on = 0;
+    irq_checks_on = 0;
+    ready_forced = 1;
+    ready_forced_value = 0;
+
+    progress("scan mode with stagger, every group enabled");
+    scan_configure(6'h3F, 6'h3E);
+    wait_cycles(4);
+
+    // shift, marking the window from mid-cycle before the first shift edge to mid-cycle after the last
+    scan_shift = 1;
+    wait_cycles(1);
+    for (int g = 0; g < 4; g++) edges_before[g] = group_edges[g];
+    window_start_ns = last_edge_time + clk_period / 2.0;
+    fb_last = {fb_out_valid, fb_out_code};
+    for (int i = 1; i <= SHIFT_EDGES; i++) begin
+      wait_cycles(1);
+      if ({fb_out_valid, fb_out_code} !== fb_last) fb_changes++;
+      fb_last = {fb_out_valid, fb_out_code};
+      if (i % (SHIFT_EDGES / 4) == 0) progress($sformatf("%0d of %0d shift edges", i, SHIFT_EDGES));
+    end
+    window_end_ns = last_edge_time + clk_period / 2.0;
+    scan_shift = 0;
+    progress($sformatf("group clock edges %0d %0d %0d %0d, fb_out changed at %0d edges",
+                       group_edges[0] - edges_before[0], group_edges[1] - edges_before[1],
+                       group_edges[2] - edges_before[2], group_edges[3] - edges_before[3], fb_changes));
+    $display("FIGURE shift_window_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE shift_window_end_ns %0d", longint'(window_end_ns));
+    wait_cycles(8);
+
+    // leave scan mode, which SCAN_CFG must have held through the shift, and reset the scanned registers
+    progress("leaving scan mode");
+    scan_configure(6'h3E, 6'h3F);
+    wait_cycles(4);
+    pulse_resets(RESET_CLK | RESET_APB, RESET_MINIMUM_NS);
+    wait_cycles(8);
+    ready_forced = 0;
+    seq_checks_on = 1;
+    apb_checks_on = 1;
+    irq_checks_on = 1;
+    check_scan_out_quiet(QUIET_EDGES, "after scan mode");
+
+    // check normal operation through the TAP and APB
+    progress("IDCODE, reset values and APB after scan mode");
+    tap_instruction(IR_IDCODE);
+    check_reset_values("after scan mode");
+    value = random32() & 32'h00FF_FFFF;
+    apb_write(ADDR_COMMON_DELAY, value);
+    apb_expect(ADDR_COMMON_DELAY, value, "COMMON_DELAY written after scan mode");
+    word = random32();
+    apb_write(memory_address(MEMORY_LAW, 77), word);
+    apb_expect(memory_address(MEMORY_LAW, 77), word, "focal law written after scan mode");
   endtask
