@@ -91,7 +91,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
        a partly cleared code.
      - high
      - The bus has no reset. ``seq_valid`` clears at a clock edge.
-     - bench run fb_reset
+     - bench run presetn,fb_reset (its fb_reset test)
      - passes
    * - R8
      - The window opened on any code, so a queued request or a burst's first
