@@ -159,3 +159,4 @@ n68-h2,2026-12-25,n68-h with the constant trees retied (commit 75aa0b9),final,0.
 signoff-fe3b3aa,2026-12-25,fe3b3aa,whole sign-off (make signoff),0.179,,0.109,0,0,1660050,"SIGNOFF FAIL in 83 min: electrical, 1.22 ns of slew at bank 3's A_BIST_BM[8] on a buffered constant; 27 checks passed, DRC and LVS included; IR 0.86% VDD and 0.81% VSS at 148.39 mW"
 signoff-75aa0b9,2026-12-25,75aa0b9,whole sign-off (make signoff),0.243,,0.109,0,0,1705220,"SIGNOFF PASS in 91 min at seven threads, 28 checks; shift setup +0.307 ns; IR 0.85% VDD and 0.82% VSS at 148.30 mW; shift IR 0.414% and 0.599% at 36.05 mW; hold cells 1.51%; utilization 60.5% placed, 63.5% final; memory clock on sign-off's wires 0.869 to 0.982 ns slow and 0.417 to 0.483 ns fast, 22 of 22 in the window"
 ci-75aa0b9,2026-12-25,75aa0b9,eco (CI flow),0.425,,0.105,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 30 min beside signoff-75aa0b9, exit 0; eco.def identical to signoff-75aa0b9's"
+shift-ir-75aa0b9,2026-12-25,final layout of 75aa0b9 with the bench of a7b269a,"power and IR in shift (signoff --only power,ir)",,,,,,,"shift configuration: 39.59 mW over the 5,016 shift edges of run scan_shift, IR 0.224% VDD and 0.242% VSS; make shift-ir gave 0.414% and 0.599% at 36.05 mW"
