@@ -1229,18 +1229,19 @@
     scan_in_random = 0;
     if (wrong > 0)
       fail($sformatf("%s: scan_out not low at %0d of %0d edges, first %04h at %0.1f ns", what, wrong, edges, first_seen, first_time));
-    progress($sformatf("%s: scan_out low at all %0d edges with random scan_in", what, edges));
+    else
+      progress($sformatf("%s: scan_out low at all %0d edges with random scan_in", what, edges));
   endtask
 
   // shift every chain twice its longest length with stagger and all groups, then leave scan mode
   task automatic test_scan_shift();
-    real         window_start_ns;
-    real         window_end_ns;
-    int          edges_before [0:3];
-    int          fb_changes = 0;
+    real          window_start_ns;
+    real          window_end_ns;
+    int           edges_before [0:3];
+    int           fb_changes = 0;
     logic [256:0] fb_last;
-    logic [31:0] value;
-    logic [31:0] word;
+    logic [31:0]  value;
+    logic [31:0]  word;
 
     // Run clk at the test clock's period for the whole test, whatever period_ns gives.
     #(CLK_OFFSET_NS / 2.0);
