@@ -92,9 +92,11 @@ With the IDCODE changed to 0x17CE_1003 it fails after leaving scan mode::
 Unchecked
 ---------
 
-The design and bench check ran before one line of the test moved (the group
-edge count in its progress message now starts after the last functional
-edge), so it printed 1,255 edges a group where the later runs print 1,254.
+The design and bench check ran before two changes to the test's messages.
+The group edge count now starts after the last functional edge, so that run
+printed 1,255 edges a group where the later runs print 1,254. The message
+that ``scan_out`` stayed low now prints only when it did, which no run in
+this record has exercised on a failure.
 The gate-level simulation of the new runs on both netlists was started with
 ``--only gatesim``. Its outcome is not part of this record. The whole shift
 configuration has not been run, and it has no rows in the sign-off record
