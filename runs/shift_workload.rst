@@ -97,7 +97,14 @@ The group edge count now starts after the last functional edge, so that run
 printed 1,255 edges a group where the later runs print 1,254. The message
 that ``scan_out`` stayed low now prints only when it did, which no run in
 this record has exercised on a failure.
-The gate-level simulation of the new runs on both netlists was started with
-``--only gatesim``. Its outcome is not part of this record. The whole shift
-configuration has not been run, and it has no rows in the sign-off record
-yet.
+``signoff run signoff/lacebark_tce.toml --only gatesim --out
+build/signoff/gatesim -j 4`` passed every run on the synthesized and the
+final netlist, in 1,134 s::
+
+    PASS  gatesim      24 of 24 items passed, 1134 s
+            pass synth/test=scan_shift: passes from seed1, seed2, seed3, ones
+            pass final/test=scan_shift: passes from seed1, seed2, seed3, ones
+
+Its bench builds began while the second message change was being made, so
+either version of the test may have run there. The whole shift configuration
+has not been run, and it has no rows in the sign-off record yet.
