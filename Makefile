@@ -224,5 +224,5 @@ clean-flow:
 	rm -rf $(BUILD)
 include ci.mk
 include handoff.mk
-include shift_ir.mk
+include shift_activity.mk
 include shift_current.mk

@@ -52,9 +52,23 @@ test-four-state:
 	    grep "FAIL" $(FOUR_STATE)/bad/run.log | head -2; echo "four-state: the check fails on a reset removed, as it must"; \
 	fi
 
-# Whole sign-off: every stage to GDS, the project's own checks, then the command
-.PHONY: signoff
-signoff:
-	$(MAKE) gds check-layout clock-final test-clock-final four-state test-four-state equiv test-equiv scan-sim test-scan-sim \
-	    shift-ir test-shift-ir handoff test-handoff ROUTE_OVERFLOW_TRIAL=1
-	signoff run signoff/$(DESIGN).toml --record -j $(THREADS)
+# Whole sign-off: every stage to GDS, the project's own checks, then the
+# command on the main configuration and on the shift workload's side by side.
+# RELEASE=1 applies the command's release bars, under which nothing may be
+# open. The scan shift simulation runs on the final netlist.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+SIGNOFF_SHIFT_THREADS ?= $(SIDE_THREADS)
+.PHONY: signoff own-checks
+own-checks:
+	$(MAKE) gds check-layout clock-final test-clock-final four-state test-four-state equiv test-equiv \
+	    scan-sim test-scan-sim shift-current test-shift-current handoff test-handoff ROUTE_OVERFLOW_TRIAL=1 \
+	    SCAN_SIM_STAGE=final SCAN_SIM_DATABASE=$(BUILD)/final/$(DESIGN).v SCAN_SIM_CHAINS=$(BUILD)/final/chains.txt
+
+signoff: own-checks
+	signoff run signoff/$(DESIGN)_shift.toml $(SIGNOFF_FLAGS) --record -j $(SIGNOFF_SHIFT_THREADS) \
+	    > build/signoff_shift.log 2>&1 & shift=$$!; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --record -j $(THREADS); main=$$?; \
+	wait $$shift; status=$$?; \
+	cat build/signoff_shift.log; \
+	echo "signoff: main configuration exit $$main, shift configuration exit $$status"; \
+	test $$main -eq 0 -a $$status -eq 0
