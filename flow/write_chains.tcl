@@ -64,6 +64,7 @@ set channel [open $chain_file w]
 puts $channel "# Scan chains of lacebark_tce, written by flow/write_chains.tcl from the layout database"
 puts $channel "# Shift order: the first flip-flop listed is next to scan_in. Tree: the clock gate behind each cell."
 set traced 0
+set scanned [dict create]
 for {set index 0} {$index < 16} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set cells {}
@@ -124,8 +125,22 @@ for {set index 0} {$index < 16} {incr index} {
     foreach cell $cells {
         lassign $cell kind name tree
         puts $channel "  $kind [string map {\\ {}} $name] $tree"
+        dict set scanned [string map {\\ {}} $name] 1
     }
     incr traced
 }
+
+# List the registers and clock gates that no chain holds
+set unscanned {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(s?df|dll|dlh|slgcp|lgcp)} $master]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $scanned $name]} { lappend unscanned [list $name $master] }
+}
+puts $channel "# Not on any chain: [llength $unscanned] registers and clock gates"
+foreach cell [lsort -index 0 $unscanned] {
+    puts $channel "unscanned [join $cell { }]"
+}
 close $channel
-puts "write_chains: $traced chains traced into $chain_file"
+puts "write_chains: $traced chains traced into $chain_file, [llength $unscanned] cells not scanned"

@@ -23,6 +23,8 @@ def read_chains(path):
                 chains[-1]["flops"].append(fields[1])
             elif fields[0] == "latch" and chains:
                 chains[-1]["latches"] += 1
+            elif fields[0] == "unscanned" and len(fields) == 3:
+                continue
             else:
                 sys.exit(f"gen_chains: {path}:{number}: line not understood: {line.strip()}")
     return chains
