@@ -15,9 +15,6 @@ PNR = laypnr -exit
 REPAIR_DESIGN_ARGS := -case_ports
 export REPAIR_DESIGN_ARGS
 
-# Layout pictures
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-
 # Simulator and equivalence checker
 SIM = poppy sim
 EQUIV = eqcheck --config
