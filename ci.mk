@@ -55,8 +55,9 @@ test-four-state:
 # Whole sign-off: every stage to GDS, the project's own checks, then the
 # command on the main configuration and on the shift workload's side by side.
 # RELEASE=1 applies the command's release bars, under which nothing may be
-# open. The scan shift simulation runs on the final netlist.
-SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+# open and the figures are compared with the record, which only a run
+# without them writes. The scan shift simulation runs on the final netlist.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 SIGNOFF_SHIFT_THREADS ?= $(SIDE_THREADS)
 .PHONY: signoff own-checks
 own-checks:
@@ -65,9 +66,9 @@ own-checks:
 	    SCAN_SIM_STAGE=final SCAN_SIM_DATABASE=$(BUILD)/final/$(DESIGN).v SCAN_SIM_CHAINS=$(BUILD)/final/chains.txt
 
 signoff: own-checks
-	signoff run signoff/$(DESIGN)_shift.toml $(SIGNOFF_FLAGS) --record -j $(SIGNOFF_SHIFT_THREADS) \
+	signoff run signoff/$(DESIGN)_shift.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SHIFT_THREADS) \
 	    > build/signoff_shift.log 2>&1 & shift=$$!; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --record -j $(THREADS); main=$$?; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(THREADS); main=$$?; \
 	wait $$shift; status=$$?; \
 	cat build/signoff_shift.log; \
 	echo "signoff: main configuration exit $$main, shift configuration exit $$status"; \
