@@ -12,16 +12,18 @@ Interface, and the design in Lacebark-TCE Specification.
 
 You receive the layout in GDS, an abstract LEF, a timing model for each
 corner, the netlist, parasitics, constraints for each mode and the scan chain
-description (section "Views"). All of them come from the signed-off layout of
-commit 75aa0b9. Each figure below names the run that made it. Run
-``signoff-75aa0b9`` is ``make signoff`` of that commit, which gave SIGNOFF
-PASS in the functional, shift and BIST modes.
+description (section "Views"). All of them come from the layout of release
+1.0, commit 066338c. Each figure below names the run that made it. Run
+``release-1.0`` is ``make signoff RELEASE=1`` of that commit in a clean
+checkout, in which the sign-off command gave SIGNOFF PASS under its release
+bars in the functional, shift and BIST modes, for the functional and the
+scan shift workload.
 
 
 Outline
 =======
 
-.. list-table:: Outline (final DEF of run signoff-75aa0b9)
+.. list-table:: Outline (final DEF of run release-1.0)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -35,8 +37,8 @@ Outline
      - 2,568.00 x 1,712.34 (4.397 mm2)
      - lower left corner at (39.84, 26.46)
 
-The long axis runs west to east. Utilization on the final layout is 63.5%
-(run signoff-75aa0b9).
+The long axis runs west to east. Utilization on the final layout is 63.3%
+(run release-1.0).
 
 Pins
 ----
@@ -46,7 +48,7 @@ All signal pins lie on the die edge. Pins on the north and south edges are
 0.80 by 0.20 um on Metal3 or Metal5. Spans are the x or y range of the pin
 centres.
 
-.. list-table:: Signal pins (final DEF of run signoff-75aa0b9)
+.. list-table:: Signal pins (final DEF of run release-1.0)
    :header-rows: 1
    :widths: 22 8 34 8 14 14
 
@@ -138,7 +140,7 @@ the edge of its bar a rail's shape lies at one sixth, one half and five sixths
 of the die width. On the far edge it lies on the end of the strap nearest
 those points, so the far-edge shapes are displaced by up to 50.56 um.
 
-.. list-table:: Supply pin shapes on TopMetal1 (final DEF of run signoff-75aa0b9)
+.. list-table:: Supply pin shapes on TopMetal1 (final DEF of run release-1.0)
    :header-rows: 1
    :widths: 10 10 25 25 30
 
@@ -187,10 +189,12 @@ it, so your grid must keep its drop within the rest of the 2%.
 
 The functional workload is the span of the bench run ``workload`` in which
 every lane correlates while the capture averages the next element (297,135
-to 309,884 ns). The shift workload is the activity of the scan shift
-simulation on the final netlist. Both are analysed at the typical corner.
+to 309,884 ns). The shift workload is the bench run ``scan_shift``, which
+shifts every chain for twice the longest chain at 100 MHz with the stagger
+(5,646 to 55,806 ns, 5,016 shift edges). Both are analysed on the final
+netlist at the typical corner.
 
-.. list-table:: Power and static IR drop (run signoff-75aa0b9)
+.. list-table:: Power and static IR drop (run release-1.0)
    :header-rows: 1
    :widths: 14 13 13 13 14 16 17
 
@@ -202,39 +206,38 @@ simulation on the final netlist. Both are analysed at the typical corner.
      - Share of the 2%
      - Left to the chip at 1.25 times
    * - Functional
-     - 148.30 mW
+     - 147.65 mW
      - VDD
-     - 0.85% (10.2 mV)
+     - 0.85% (10.3 mV)
      - 1.07% (12.8 mV)
      - 53%
      - 0.93% (11.2 mV)
    * - Functional
-     - 148.30 mW
+     - 147.65 mW
      - VSS
-     - 0.82% (9.8 mV)
-     - 1.02% (12.3 mV)
-     - 51%
-     - 0.98% (11.7 mV)
+     - 0.83% (9.9 mV)
+     - 1.03% (12.4 mV)
+     - 52%
+     - 0.97% (11.6 mV)
    * - Scan shift
-     - 36.055 mW
+     - 39.44 mW
      - VDD
-     - 0.414% (5.0 mV)
-     - 0.52% (6.2 mV)
-     - 26%
-     - 1.48% (17.8 mV)
+     - 0.22% (2.7 mV)
+     - 0.28% (3.3 mV)
+     - 14%
+     - 1.72% (20.7 mV)
    * - Scan shift
-     - 36.055 mW
+     - 39.44 mW
      - VSS
-     - 0.599% (7.2 mV)
-     - 0.75% (9.0 mV)
-     - 37%
-     - 1.25% (15.0 mV)
+     - 0.24% (2.9 mV)
+     - 0.30% (3.6 mV)
+     - 15%
+     - 1.70% (20.4 mV)
 
-The functional figures come from the sign-off command in run
-signoff-75aa0b9. The shift figures come from the project's check ``make
-shift-ir`` in the same run, not from the sign-off command. That check takes
-the activity of the clock nets from the constraints, which counts the
-stopped TCK tree at its full rate.
+Both rows come from the sign-off command in run release-1.0, the functional
+ones from the main configuration and the shift ones from the configuration
+``lacebark_tce_shift``, whose power and drop check takes the scan shift
+workload in shift mode.
 
 
 Clocks
@@ -270,7 +273,7 @@ taken midway between the early and the late arrival of each register, with
 the memories and clock gates left out. In scan mode the APB registers run on
 ``clk``, so ``pclk`` has no figure in ``shift``.
 
-.. list-table:: Mean clock arrival at the registers, ns (run signoff-75aa0b9)
+.. list-table:: Mean clock arrival at the registers, ns (run release-1.0)
    :header-rows: 1
 
    * - Clock
@@ -280,18 +283,18 @@ the memories and clock gates left out. In scan mode the APB registers run on
    * - ``clk``
      - ``func``, ``bist``
      - 2.886
-     - 1.319
+     - 1.318
    * - ``clk``
      - ``shift``
      - 2.887
      - 1.318
    * - ``pclk``
      - ``func``, ``bist``
-     - 0.772
-     - 0.328
+     - 0.773
+     - 0.329
    * - ``tck``
      - all modes
-     - 0.782
+     - 0.783
      - 0.330
 
 The memory clock report of the final layout (``make clock-final``) gives the
@@ -299,7 +302,7 @@ spread in functional mode, with the late arrival at the slow corner and the
 early arrival at the fast corner. It leaves out the 93 registers of the APB
 side, which the test clock multiplexer also puts on ``clk``.
 
-.. list-table:: Register clock arrival, ns (run signoff-75aa0b9, make clock-final)
+.. list-table:: Register clock arrival, ns (run release-1.0, make clock-final)
    :header-rows: 1
 
    * - Clock
@@ -308,12 +311,12 @@ side, which the test clock multiplexer also puts on ``clk``.
      - Fast, early (min, mean, max)
    * - ``clk``
      - 9,885
-     - 3.011, 3.137, 3.596
-     - 1.200, 1.255, 1.352
+     - 3.006, 3.136, 3.599
+     - 1.200, 1.254, 1.353
    * - ``tck``
      - 88
-     - 0.847, 0.852, 0.859
-     - 0.309, 0.312, 0.314
+     - 0.848, 0.853, 0.860
+     - 0.310, 0.312, 0.314
 
 Memory clock lead
 -----------------
@@ -327,7 +330,7 @@ at the fast corner. The routed repair trims each memory branch on the slow
 corner's wires as sign-off extracts them (Lacebark-TCE Specification,
 sections "Memories" and "Clock").
 
-.. list-table:: Memory clock lead over the memory's output register (run signoff-75aa0b9, make clock-final)
+.. list-table:: Memory clock lead over the memory's output register (run release-1.0, make clock-final)
    :header-rows: 1
 
    * - Corner
@@ -336,14 +339,14 @@ sections "Memories" and "Clock").
      - Required lead (ns)
    * - Slow, late arrival
      - 2.155 to 2.371
-     - 0.869 to 0.982
+     - 0.862 to 0.981
      - 0.8 to 1.0
    * - Fast, early arrival
-     - 0.781 to 0.854
-     - 0.417 to 0.483
+     - 0.781 to 0.853
+     - 0.420 to 0.481
      - at least 0.4
 
-The fast-corner margin is thin. Banks 2 and 8 lead by 0.417 ns. If you time
+The fast-corner margin is thin. Banks 8 and 2 lead by 0.420 and 0.422 ns. If you time
 the block with other parasitics or derates than sign-off's, check the hold
 of the memory inputs, because it rests on this lead. The lead is part of the
 block's clock tree, and the timing models and the SPEF contain it.
@@ -358,9 +361,9 @@ the register of its clock whose arrival lies nearest the mean. For the chip,
 this means that the edge a budget refers to is the edge at the block's
 registers. Balance your clock tree to the block's mean insertion delay, as if
 the block's registers were your sinks. The registers on port paths lie within
-0.141 ns of the ``clk`` mean in ``func`` at the slow corner, and within 0.465
+0.161 ns of the ``clk`` mean in ``func`` at the slow corner, and within 0.467
 ns of it in ``shift``, where the chains make almost every register a port
-register (run signoff-75aa0b9).
+register (run release-1.0).
 
 The timing models refer their arcs to the clock pins, so the insertion delay
 is inside them. In the slow model, for example, ``rx_data[0]`` must hold
@@ -441,7 +444,7 @@ firing schedule counts these two cycles, so the latency must stay exactly
 two. The stages therefore have no reset and never stall, and their outputs
 are unknown until two edges after their inputs are known.
 
-.. list-table:: Bus registers (final DEF of run signoff-75aa0b9)
+.. list-table:: Bus registers (final DEF of run release-1.0)
    :header-rows: 1
    :widths: 12 38 14 18 18
 
@@ -458,13 +461,13 @@ are unknown until two edges after their inputs are known.
    * - 2
      - ``u_fb.stage2_valid``, ``u_fb.stage2_code[255:0]``
      - group clock 2
-     - 2,387.5 to 2,591.0
+     - 2,387.5 to 2,573.8
      - 1,421.3 to 1,587.6
 
 The positions are the origins of the 514 scan flip-flops. Both stages lie
 in the east part of the control band, so the wires from the west pins to
 stage 1 run about 2 mm inside the block, and those from stage 2 to the east
-pins under 0.26 mm. The bus nets are routed on Metal3 to Metal5. In scan
+pins at most 0.27 mm. The bus nets are routed on Metal3 to Metal5. In scan
 mode the stage registers are part of the chains of groups 1 and 2, so
 ``fb_out_valid`` and ``fb_out_code`` carry chain data while the tester
 shifts. Keep the pulser channel logic from acting on them in scan mode.
@@ -572,7 +575,7 @@ their reset values. Any other code selects BYPASS.
 
 The TAP registers are not on the scan chains, because they hold scan mode.
 The bench run ``tap_bist``, which reads IDCODE and runs the memory BIST,
-passes on the final netlist in run signoff-75aa0b9.
+passes on the final netlist in run release-1.0.
 
 Scan
 ----
@@ -603,7 +606,7 @@ the longest chain (627 bits) takes 2,508 ``clk`` edges, 25.08 us. Stagger can
 be disabled for debugging, but the enabled groups then shift on each
 edge, which exceeds the tester's shift-current budget.
 
-.. list-table:: Chains (chain description of the final layout, run signoff-75aa0b9)
+.. list-table:: Chains (chain description of the final layout, run release-1.0)
    :header-rows: 1
 
    * - Group
@@ -633,9 +636,9 @@ edge, which exceeds the tester's shift-current budget.
      - 0
 
 The chains hold 9,970 flip-flops. The chains spread by 1.3% and the groups
-by 1.2%, against 10% allowed. The scan shift simulation that ``make
-shift-ir`` runs on the final netlist measured each chain at its described
-length and passed (run signoff-75aa0b9).
+by 1.2%, against 10% allowed. The scan shift simulation (``make scan-sim``)
+on the final netlist measured each chain at its described length and passed
+(run release-1.0).
 Chain 2 starts with the 89 APB registers, which are clocked through the test
 clock multiplexer, and passes to the tree of group 0 through the lockup latch
 ``scan_lockup_2`` (``sg13g2_dllrq_1``). The latch adds no bit to the chain.
@@ -653,7 +656,56 @@ and below it a line for each cell in shift order, the first next to
 
 The length counts flip-flops. The last field of a cell is the clock gate
 behind it (``group0`` to ``group3``), with ``pclk/`` in front for a register
-behind the test clock multiplexer.
+behind the test clock multiplexer. After the chains, a line for each
+register or clock gate that no chain holds gives its instance and cell::
+
+    unscanned u_scan.group[0].u_gate.u_cell sg13g2_slgcp_1
+
+These are the 110 flip-flops of the phase counter, the reset synchronizers
+and the TAP, and the four group clock gates, about 1.1% of the block's
+sequential cells. Their faults are not covered by scan.
+
+Shift current
+-------------
+
+The stagger spreads the shift current of the four groups over four ``clk``
+edges. The table gives the charge drawn from VDD on each shift edge of the
+scan shift simulation of the final netlist, over the flush of a load, the
+capture and the unload of the next (5,272 shift edges), with the stagger and
+on a copy of the netlist whose four groups all take group 0's edges. Each
+rising transition of a net counts its wire capacitance from the typical
+SPEF plus the input pin capacitance of its loads at 1.2 V (``make
+shift-current``, run release-1.0).
+
+.. list-table:: Charge per shift edge (run release-1.0)
+   :header-rows: 1
+
+   * - Case
+     - Peak (pC)
+     - Peak switched capacitance (pF)
+     - Mean (pC)
+     - Capture edge (pC)
+   * - Stagger, each group on its own edge
+     - 248
+     - 206.3
+     - 122
+     - 496
+   * - All groups on the same edge
+     - 775
+     - 645.9
+     - 119
+     - 497
+
+The stagger lowers the peak per edge 3.13 times and leaves the mean at 0.98
+of the unstaggered one. Spread over the 10 ns shift cycle, the staggered peak
+is 24.8 mA and the mean 12.2 mA. The capture edge, which every group takes,
+draws about twice the staggered peak, so it is the edge that your tester's
+budget must cover. The figures leave out the cells' internal power (the
+flip-flops' own clock nodes and short-circuit current, twice the switching
+power in the shift workload by the sign-off command's power check), glitches, since the simulation has
+no cell delays, and the nets inside the memories. They come from the
+bench's patterns (a random flush and an alternating unload), not from ATPG
+patterns.
 
 Memory BIST
 -----------
@@ -701,7 +753,7 @@ Views
 
 ``make handoff`` writes the views to ``build/lacebark_tce/handoff/`` and
 checks that the netlist, the LEF and each timing model have the same ports.
-The views below are those of run signoff-75aa0b9. The slow corner is 1.08 V
+The views below are those of run release-1.0. The slow corner is 1.08 V
 and 125 C, the typical 1.2 V and 25 C and the fast 1.32 V and -40 C (the
 memories' fast view is at -55 C).
 

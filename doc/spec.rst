@@ -1054,8 +1054,11 @@ power of a whole bench run includes idle lanes and capture gaps, about 70%
 of that condition, so the power analysis is windowed to a span in which both
 are true. The workload run marks the span with the figures
 ``ir_window_start_ns`` and ``ir_window_end_ns``. The shift workload is the
-activity of the scan shift simulation, and its drop is held to the same
-1.6%.
+bench run ``scan_shift``, which shifts every chain through ``scan_in`` and
+``scan_out`` for twice the longest chain at 100 MHz with the stagger, and
+marks that span with ``shift_window_start_ns`` and ``shift_window_end_ns``.
+A second sign-off configuration of the block takes its power and drop in
+shift mode over that span, under the same 1.6%.
 
 Hold buffers
 ------------
