@@ -1,14 +1,28 @@
 Run history
 ===========
 
-Lacebark-TCE reached SIGNOFF PASS at commit 75aa0b9, in run
-``signoff-75aa0b9``, on a core of 2,568.0 by 1,712.3 um. The table of runs is
-``runs.csv``, the sign-off command's figures of the last recorded run are in
-``signoff.csv``, and each run that decided something has a record of its own
-in this folder.
+Lacebark-TCE was released as 1.0 from commit 066338c, in run
+``release-1.0``, after it first reached SIGNOFF PASS at commit 75aa0b9 on the
+same core of 2,568.0 by 1,712.3 um. The table of runs is ``runs.csv``, the
+sign-off command's figures of the last recorded run are in ``signoff.csv``,
+and each run that decided something has a record of its own in this folder.
 
 Sign-off runs
 -------------
+
+Run ``release-1.0`` is ``make signoff RELEASE=1`` from a clean checkout of
+commit 066338c beside the locked limits, with an empty ``HOME``: the project's
+own checks with their failing cases, the hand-off views, and the sign-off
+command under its release bars on the main configuration and on the shift
+workload's configuration side by side. Both gave SIGNOFF PASS (record
+"Release 1.0"). Its stages were built from the RTL in the same checkout at
+commit bfcfdef, whose build inputs equal those of 066338c, and the commits
+between change only the make target of the sign-off and the record of
+figures. The layout is that of the routed repair on sign-off's wires (record
+"The routed repair on sign-off's wires"), the same final DEF as run
+``signoff-n70-d``, whose whole sign-off in the normal mode ran DRC's extra
+rules without a marker. Continuous integration of commit bfcfdef (run
+``ci-bfcfdef``) passed and built the same ECO database.
 
 Run ``signoff-75aa0b9`` is ``make signoff`` from a clean checkout of commit
 75aa0b9 with an empty ``HOME``, at seven threads: every stage to GDS, the
@@ -20,11 +34,9 @@ beside it. It passes in the working repository. Continuous integration of
 commit 75aa0b9 (run ``ci-75aa0b9``) passed in 30 minutes at six threads,
 beside the sign-off run, and built the same ECO database.
 
-The commits after 75aa0b9 change the run records, the documents, one comment
-of the ECO script, the picture and its make target, and the locked limits. The locked
-limits gained the outline's die-area goal of 4,674,000 um2 after run
-``signoff-75aa0b9``, which recorded a die area of 4.67384e6 um2
-(``signoff.csv``), so no sign-off run has judged that goal yet.
+The locked limits gained the outline's die-area goal of 4,674,000 um2 after
+run ``signoff-75aa0b9``. Runs ``signoff-n70-d`` and ``release-1.0`` judged it
+and passed, with 4,673,844 um2.
 
 ``make signoff`` gave SIGNOFF PASS on the 2,568 um core (commit 75aa0b9, 91
 minutes), before that on the 2,580 um core (commits 5f1ea34, 49dbc10, d0969a1
@@ -136,6 +148,12 @@ Closed items
 
 Known limits
 ------------
+
+The list below is the state at commit 75aa0b9. Release 1.0 closed three of
+its items: the hand-off models now cover ``shift`` too, the project's own
+shift-workload IR check gave way to the sign-off command's, and the routed
+repair and its reports read sign-off's wires, with an aim of 0.05 ns. The
+README lists the limits of the release.
 
 - The fast-corner memory clock margin is thin: banks 2 and 8 lead by
   0.417 ns (run ``signoff-75aa0b9``). The routed trim reads sign-off's wires

@@ -160,3 +160,12 @@ signoff-fe3b3aa,2026-12-25,fe3b3aa,whole sign-off (make signoff),0.179,,0.109,0,
 signoff-75aa0b9,2026-12-25,75aa0b9,whole sign-off (make signoff),0.243,,0.109,0,0,1705220,"SIGNOFF PASS in 91 min at seven threads, 28 checks; shift setup +0.307 ns; IR 0.85% VDD and 0.82% VSS at 148.30 mW; shift IR 0.414% and 0.599% at 36.05 mW; hold cells 1.51%; utilization 60.5% placed, 63.5% final; memory clock on sign-off's wires 0.869 to 0.982 ns slow and 0.417 to 0.483 ns fast, 22 of 22 in the window"
 ci-75aa0b9,2026-12-25,75aa0b9,eco (CI flow),0.425,,0.105,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 30 min beside signoff-75aa0b9, exit 0; eco.def identical to signoff-75aa0b9's"
 shift-ir-75aa0b9,2026-12-25,final layout of 75aa0b9 with the bench of a7b269a,"power and IR in shift (signoff --only power,ir)",,,,,,,"shift configuration: 39.59 mW over the 5,016 shift edges of run scan_shift, IR 0.224% VDD and 0.242% VSS; make shift-ir gave 0.414% and 0.599% at 36.05 mW"
+n70-a,2026-12-25,75aa0b9 final layout (make correlate),final,0.425,,0.105,0,0,,"flow timing of sign-off's 240 worst paths: on the flow's wires -0.092 to +0.349 ns against sign-off at slow setup; on sign-off's wires 0.095 to 0.287 ns below sign-off on every setup path, hold within -0.042 and +0.001 ns"
+n70-b,2026-12-25,75aa0b9 final layout (flow/report_routed.tcl),final,0.062,,0.106,0,0,,"slack, slew, capacitance and fanout of every scene on each corner's sign-off wires; the flow's own wires read setup +0.425 ns"
+n70-c,2026-12-25,75aa0b9 final layout (extraction with the 1.12 rules copy),final,0.062,,0.109,0,0,,"one extraction for every scene from the slow corner's scaled rules with the LEF's via resistance: slow setup as on the slow file, fast hold 0.003 ns above the fast file's"
+n70-d,2026-12-25,route stage of signoff-75aa0b9 with the ECO on sign-off's wires (commit ed30ad7),final,0.103,,0.090,0,0,1693320,"flow slack on sign-off's wires; sign-off slack,electrical: setup +0.314 ns (func), +0.367 ns (shift), hold +0.109 ns, 28 of 28 electrical; 9,282 cells added, 778 resized; hold cells 1.52%; utilization 63.3%; memory clock 0.862 to 0.981 ns slow, 0.420 ns and more fast"
+n70-e,2026-12-25,n70-d with the bus stages fenced at one and two thirds of the width,eco (stopped),-0.073,-0.092,0.100,0,,,"routed on sign-off's wires: setup -0.508 ns, hold -0.641 ns on scan paths, 113 pins at limits; after two repair rounds setup -0.073 ns and 94 pins at limits; stopped in round three, not taken"
+signoff-n70-d,2026-12-25,n70-d (configuration of commit ed30ad7),whole sign-off (signoff run),0.314,,0.109,0,0,1693320,"SIGNOFF PASS, 30 checks, lock included, in about 70 min at six threads; DRC 0 markers with the extra rules, LVS clean; IR 0.85% at 147.65 mW; same final DEF as release-1.0"
+ci-bfcfdef,2026-12-25,bfcfdef,eco (CI flow),0.103,,0.090,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=4 in 43 min beside other runs, exit 0; eco.def identical to release-1.0's; flow slack on sign-off's wires"
+record-b371e90,2026-12-25,b371e90 (build of bfcfdef),"sign-off record (signoff --only ... --record, both configurations)",0.314,,0.109,0,0,1693340,"lock, bench, size, placement, routing, power, slack, constrained, exceptions and goals passed for both configurations in about 21 min; 18 figures each written to runs/signoff.csv (commit 066338c)"
+release-1.0,2026-12-25,066338c,whole sign-off (make signoff RELEASE=1),0.314,,0.109,0,0,1693340,"SIGNOFF PASS under the release bars for both configurations, 30 checks each, lock and goals included; main 43 min at seven threads, shift 58 min at four beside it; IR 0.85% VDD and 0.83% VSS at 147.65 mW, shift 0.22% and 0.24% at 39.44 mW; hold cells 1.52%; memory clock 0.862 to 0.981 ns slow, 0.420 to 0.481 ns fast; shift charge 248 pC a peak edge against 775 pC unstaggered"

@@ -89,7 +89,9 @@ After
 
 Run ``n70-d``: the same routed database (route stage of run
 ``signoff-75aa0b9``), the ECO stage of commit ed30ad7, then ``make final
-clock-final`` and ``signoff run --only slack,electrical``.
+clock-final`` and ``signoff run --only slack,electrical``. The release
+rebuilt the same final DEF from the RTL, and ``make correlate`` on its
+sign-off run (``release-1.0``) gave this table unchanged.
 
 ===== ====== ===== ======== ========== ============== ======================== ========================
 Mode  Corner Check Sign-off Flow wires Sign-off wires Flow wires, 20 paths     Sign-off wires, 20 paths
@@ -118,7 +120,11 @@ Electrical (sign-off)             28 of 28             28 of 28
 ================================= ==================== =================
 
 The repair now spends less: it no longer upsizes paths that only the flow's
-wires showed short, and it repairs those that they hid.
+wires showed short, and it repairs those that they hid. The whole sign-off
+of the layout passed in the normal mode (run ``signoff-n70-d``, 30 checks,
+DRC with the extra rules and LVS clean) and under the release bars on both
+configurations (run ``release-1.0``), with hold cells at 1.52% of the cell
+area, so the change was taken.
 
 The twenty worst paths
 ----------------------
