@@ -169,3 +169,4 @@ signoff-n70-d,2026-12-25,n70-d (configuration of commit ed30ad7),whole sign-off 
 ci-bfcfdef,2026-12-25,bfcfdef,eco (CI flow),0.103,,0.090,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=4 in 43 min beside other runs, exit 0; eco.def identical to release-1.0's; flow slack on sign-off's wires"
 record-b371e90,2026-12-25,b371e90 (build of bfcfdef),"sign-off record (signoff --only ... --record, both configurations)",0.314,,0.109,0,0,1693340,"lock, bench, size, placement, routing, power, slack, constrained, exceptions and goals passed for both configurations in about 21 min; 18 figures each written to runs/signoff.csv (commit 066338c)"
 release-1.0,2026-12-25,066338c,whole sign-off (make signoff RELEASE=1),0.314,,0.109,0,0,1693340,"SIGNOFF PASS under the release bars for both configurations, 30 checks each, lock and goals included; main 43 min at seven threads, shift 58 min at four beside it; IR 0.85% VDD and 0.83% VSS at 147.65 mW, shift 0.22% and 0.24% at 39.44 mW; hold cells 1.52%; memory clock 0.862 to 0.981 ns slow, 0.420 to 0.481 ns fast; shift charge 248 pC a peak edge against 775 pC unstaggered"
+ci-3017014,2026-12-25,3017014,eco (CI flow),0.103,,0.090,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 31 min, exit 0; eco.def identical to release-1.0's"
