@@ -13,7 +13,7 @@ Ports
 =====
 
 The module header lists the ports in the order of this table. Its only
-parameter is ``LANES`` (default 12, legal 6 to 14).
+parameter is ``LANES`` (default 11, legal 6 to 14).
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,8 @@ the engine idle:
 4. Read the correction table if you need it.
 5. Between bursts, write FOLD_START to CTRL. The corrected laws go to the
    sequencer, and EVENTS.FOLD_DONE is set after the last COMMIT.
-   LAW_OVERFLOW shows each law in which a field was limited.
+   LAW_OVERFLOW shows each law in which a field was limited. A fold with
+   LAW_MASK 0 sends nothing and sets FOLD_DONE.
 
 REF_AMPLITUDE is 0 after reset, which makes every gain correction 0. Program
 it before a sweep. With CARRIER_PERIOD at 0, phase is neither removed from
@@ -297,7 +298,7 @@ write) and RW1C (read, write 1 to clear).
      - IRQ_ENABLE
      - RW
      - 0x0000_0000
-     - [11:0] one enable per EVENTS bit
+     - [4:0] and [11:8], one enable per EVENTS bit
    * - 0x014
      - CAL_CFG
      - RW
@@ -370,8 +371,8 @@ all give 16. The arithmetic of every field is given in Lacebark-TCE
 Specification, section "Arithmetic".
 
 CAL_BUSY is high from an accepted CAL_START until the last element's
-correction has been written. CUR_ELEMENT is the element being captured and
-keeps the last one after a sweep. ELEMENTS_DONE counts the corrections
+correction has been written. CUR_ELEMENT is the element being captured,
+from the accepted CAL_START on, and keeps the last one after a sweep. ELEMENTS_DONE counts the corrections
 written since the last accepted CAL_START, which also clears
 ELEMENT_CYCLES. BIST_OWNS is high while BIST owns the memories.
 
@@ -485,10 +486,13 @@ offered during a burst, apart from one decided at the edge at which the burst
 was first sampled.
 
 A sweep sends only FIRE messages, N for each element in order from
-FIRST_ELEMENT, plus N more for an element whose firings a burst aborted. The
-engine sends the next FIRE only after the previous window has closed. The
-sequencer answers each FIRE by firing that element alone, with ``seq_burst``
-low, no sooner than 100 us after its previous firing.
+FIRST_ELEMENT, and after an abort the element's N firings start again
+(section "Capture window"). The engine sends the next FIRE only after the
+previous window has closed. The next FIRE is offered at most 8 ``clk`` edges
+after the edge at which the previous window closed, or after the first edge
+that samples ``seq_burst`` low if that is later. The sequencer answers each
+FIRE by firing that element alone, with ``seq_burst`` low, no sooner than
+100 us after the firing that answered the previous FIRE.
 
 A fold sends, for each law in LAW_MASK in the order 0 to 3, 256 TABLE_WRITE
 messages for the elements 0 to 255 and then one COMMIT. Sweeps and folds
@@ -591,7 +595,7 @@ and Shift-DR, ``tdo`` carries no data, but it is never unknown after
      - MBIST_STATUS
      - 24
      - [0] done, [1] fail (any flag set), [23:2] fail flag of memory m at
-       bit m + 2. Read only.
+       bit m + 2. Read only. Cleared by ``rst_n``.
 
 Every other instruction code selects BYPASS. Update-DR loads SCAN_CFG and
 MBIST_CTRL. ``trst_n`` or the Test-Logic-Reset state selects IDCODE and

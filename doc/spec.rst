@@ -156,8 +156,8 @@ LANES is chosen after the first synthesis as the legal value whose cell count
 comes nearest 100,000. Note that 11 lanes need as many passes as 12, and 13 as
 many as 14.
 
-The sequencer fires an element no sooner than 100 us after the previous
-firing. At 155 MHz that is 15,500 cycles, and with N = 1 a bank set is filled
+The sequencer fires an element no sooner than 100 us after the firing that
+answered the previous FIRE. At 155 MHz that is 15,500 cycles, and with N = 1 a bank set is filled
 in one such interval. Every element must therefore be finished, from the bank
 swap to the correction write, within 15,500 cycles, or the sweep slows down.
 The correlation takes 6,144 of them, which leaves 9,356 cycles for the feed
@@ -445,14 +445,17 @@ ELEMENT_CYCLES. ``bank_sel`` is 0 after reset and is not changed by
 CAL_START, so the k-th element handed over since reset lies in set k mod 2.
 
 A fold starts on an accepted FOLD_START and is refused while a sweep runs.
-It sends its messages at up to one per cycle, 1,028 of them for all four
-laws, and pauses while ``seq_burst`` is high. ``fold_busy`` falls and
+While ``seq_ready`` is high it sends four messages in every six cycles,
+because ``focal_law`` has at most four tokens out on a loop of about six
+cycles, so the 1,028 messages of all four laws take about 1,540 cycles. It
+pauses while ``seq_burst`` is high. ``fold_busy`` falls and
 ``fold_done`` pulses when the last COMMIT has been transferred.
 
 The sequencer link holds a message on ``seq_valid`` and ``seq_data`` until it
 is transferred, with registered outputs and a skid buffer for full
-throughput. The firing-code bus has two stages, the first at one third of the
-width and the second at two thirds, clocked by group clocks 1 and 2. Its
+throughput. The firing-code bus has two stages, both placed in the east of
+the control band (Lacebark-TCE Integration Notes, section "Firing-code
+crossing"), clocked by group clocks 1 and 2. Its
 latency is exactly two cycles, it never stalls and no reset of the block
 touches it, because the sequencer counts on the latency and owns the bus.
 The capture looks at the code in the first stage, which holds the value that
@@ -917,8 +920,8 @@ TopMetal1, whose 7.2 um gcells hold only two tracks, so that the wires that
 cross the macro rows can use TopMetal1 over the macros as the plan's reserve. The
 firing-code bus therefore never crosses a macro. It is routed on Metal3 and
 Metal5 over the placed rows of the control band, which carries no Metal5
-power straps. Stage 1 is placed at one third of the width and stage 2 at two
-thirds.
+power straps. Both stages are placed in the east of the control band, as
+Lacebark-TCE Integration Notes, section "Firing-code crossing", gives.
 
 The chip's TopMetal2 feeds each rail at six taps, three on the north edge and
 three on the south, at one sixth, one half and five sixths of the width. The
