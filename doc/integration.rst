@@ -494,8 +494,11 @@ behaves as it does alone.
      - ``clk`` must run. Two ``clk`` edges after the fall (three if the
        synchronizer resolves late) the whole ``clk`` domain is reset.
        ``seq_valid`` and ``seq_data`` clear together just after one edge.
-       APB transfers complete at once with ``pslverr`` and no effect, and
-       ``irq`` falls. A sweep, fold or BIST run is abandoned. The memories
+       Every APB transfer completes by the fourth ``pclk`` edge after the
+       fall or after its setup phase, whichever is later (the fifth if the
+       synchronizer resolves late). A waiting transfer that the ``clk``
+       domain finished before its reset gets its own response, and every
+       other gets ``pslverr`` and no effect. ``irq`` falls. A sweep, fold or BIST run is abandoned. The memories
        keep their contents, and the TAP and the firing-code bus carry on.
      - The domain leaves reset two ``clk`` edges after the rise. An APB
        transfer whose setup phase lies within three ``pclk`` cycles after
@@ -505,8 +508,9 @@ behaves as it does alone.
    * - ``presetn``
      - 100 ns (5 ``pclk`` cycles)
      - The APB slave alone is reset. ``pready``, ``pslverr``, ``prdata`` and
-       ``irq`` are 0 and no transfer is accepted. A transfer already handed
-       to the ``clk`` domain takes effect and its response is dropped.
+       ``irq`` are 0, and from the second ``pclk`` edge after the fall no
+       transfer is accepted. A transfer already handed to the ``clk`` domain
+       takes effect as presented and its response is dropped.
      - A transfer whose setup phase is in the first ``pclk`` cycle after the
        rise completes normally, with wait states. ``irq`` returns if an
        enabled event is set.

@@ -711,11 +711,14 @@ alone.
        at its reset value. ``seq_valid`` and ``seq_data`` clear together just
        after one edge, so the sequencer has either taken the original message
        or sees none. ``rx_valid``, ``seq_ready`` and ``seq_burst`` are
-       ignored. From the moment ``rst_n`` falls, every APB transfer completes
-       in its access phase with ``pslverr``, ``prdata`` 0 and no effect, and a
-       transfer that was waiting for the ``clk`` domain completes at once in
-       the same way (its effect on a memory may or may not have happened).
-       ``irq`` falls. A sweep, fold or BIST run is abandoned.
+       ignored. Every APB transfer completes by the fourth ``pclk`` edge
+       after the fall or after its setup phase, whichever is later (the fifth
+       if the synchronizer resolves late). A transfer set up after the fall
+       completes with ``pslverr``, ``prdata`` 0 and no effect. A transfer that
+       was waiting for the ``clk`` domain completes with its own response if
+       the ``clk`` domain finished it before its reset, and otherwise with
+       ``pslverr``, ``prdata`` 0 and no effect (its effect on a memory may or
+       may not have happened). ``irq`` falls. A sweep, fold or BIST run is abandoned.
      - The memories keep their contents, the TAP keeps its state and the
        firing-code bus keeps running. A fold cut short leaves the sequencer
        with table writes that no COMMIT follows, and the sequencer must
@@ -725,9 +728,10 @@ alone.
        MBIST_CTRL start is still 1, a new BIST run starts from the beginning.
    * - ``presetn``
      - ``apb_if`` is reset. ``pready``, ``pslverr``, ``prdata`` and ``irq``
-       are 0 and no transfer is accepted. A transfer already handed to the
-       ``clk`` domain finishes its crossing and takes effect, and its response
-       is dropped.
+       are 0, and from the second ``pclk`` edge after the fall (the third if
+       the synchronizer resolves late) no transfer is accepted. A transfer
+       already handed to the ``clk`` domain finishes its crossing exactly as
+       presented and takes effect, and its response is dropped.
      - Every ``clk``-domain register and the engine carry on. A transfer whose
        setup phase is in the first ``pclk`` cycle after ``presetn`` rises
        completes normally, with wait states until ``apb_if`` has left reset

@@ -498,13 +498,17 @@ on every clock. Every crossing goes through the two-flop wrapper
      - ``sync_cell``, address, data and direction held stable
    * - APB acknowledge
      - ``clk`` to ``pclk``
-     - ``sync_cell``, read data and error held stable
+     - ``sync_cell``, read data and error held stable, also through a reset
+       of the ``clk`` domain
    * - ``irq``
      - ``clk`` to ``pclk``
      - ``sync_cell``
    * - Reset of the ``clk`` domain (``clk_reset_p``)
      - ``clk`` to ``pclk``
-     - reset synchronizer
+     - reset synchronizer, and ``sync_cell`` before it is used as data
+   * - ``presetn``
+     - pin to ``pclk``
+     - reset synchronizer, and ``sync_cell`` before it is used as data
    * - BIST start
      - ``tck`` to ``clk``
      - ``sync_cell``, background held stable
@@ -618,14 +622,23 @@ edges, which tells ``apb_if`` that the registers are in reset. In scan mode
 ``rst_n`` reaches every register directly.
 
 ``presetn`` resets ``apb_if`` alone, through a reset synchronizer with
-asynchronous assertion and release after two ``pclk`` edges. The APB
-handshake is never reset by ``presetn``, so that a transfer already handed to
-the ``clk`` domain finishes its crossing. Its request clears synchronously
-once ``clk_reset_p``, resampled by a second synchronizer, has been low for
-two ``pclk`` edges. The address, data and direction have no reset, and the
-synchronizer of the acknowledge has none either, because the acknowledge
-clears with the ``clk`` domain. The asynchronous edge of ``clk_reset_p``
-therefore reaches no ``pclk`` register other than the synchronizers.
+asynchronous assertion and release after two ``pclk`` edges. It clears only
+the response registers (``pready``, ``pslverr``, ``prdata``) and the
+interrupt synchronizer. ``apb_if`` decides to launch, complete or refuse a
+transfer from signals synchronous to ``pclk`` alone. ``presetn`` and
+``clk_reset_p`` each pass through a further two-flop synchronizer before
+they are used as data, and the registers that track the transfer and hold
+it for the crossing have no asynchronous reset. A transfer already handed to
+the ``clk`` domain therefore finishes its crossing as presented. Either
+reset, once resampled, returns the transfer tracking to idle, so ``rst_n``
+alone brings ``apb_if`` back to idle after scan mode. The request clears once
+``clk_reset_p`` has been low for two ``pclk`` edges. The address, data and
+direction have no reset, and the synchronizer of the acknowledge has none
+either, because the acknowledge clears with the ``clk`` domain. The
+response of the ``clk`` domain (``hs_rdata``, ``hs_error``) has no reset, so
+it stays as given until the ``pclk`` side has taken it. The asynchronous
+edges of ``presetn`` and ``clk_reset_p`` therefore reach no ``pclk`` register
+other than the synchronizers and the response registers.
 
 ``trst_n`` resets ``tap_ctrl`` asynchronously to Test-Logic-Reset, which
 clears scan mode and the BIST start, so a BIST run stops.

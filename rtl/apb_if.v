@@ -22,10 +22,14 @@ module apb_if (
 );
 
   reg  owned;
+  reg  responded;
   wire ack_sync;
   wire clk_running;
+  wire slave_running;
   wire launch;
   wire complete;
+  wire refuse;
+  wire finish;
 
   // Synchronize the acknowledge. It has no reset of its own, because the
   // acknowledge itself clears with the clk domain.
@@ -38,7 +42,7 @@ module apb_if (
     .q       (ack_sync)
   );
 
-  // Resample the clk-domain reset before using it as data, because it asserts asynchronously.
+  // Resample both resets before using them as data, because both assert asynchronously.
   sync_cell #(
     .RESET (0)
   ) u_clk_running_sync (
@@ -46,6 +50,15 @@ module apb_if (
     .reset_n (1'b1),
     .d       (clk_reset_p),
     .q       (clk_running)
+  );
+
+  sync_cell #(
+    .RESET (0)
+  ) u_slave_running_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (presetn),
+    .q       (slave_running)
   );
 
   // Synchronize the interrupt
@@ -56,12 +69,13 @@ module apb_if (
     .q       (irq)
   );
 
-  assign launch   = psel && presetn && clk_running && !pready && !owned && !hs_req && !ack_sync;
+  // Decide from pclk-synchronous signals alone, so that no reset edge reaches the held transfer.
+  assign launch   = psel && slave_running && clk_running && !responded && !owned && !hs_req && !ack_sync;
   assign complete = hs_req && ack_sync;
+  assign refuse   = slave_running && !responded && !clk_running && psel;
+  assign finish   = slave_running && !responded && clk_running && owned && complete;
 
   // The request ignores presetn, so a transfer in flight finishes even when its response is dropped.
-  // It clears on the resampled clk-domain reset, so that the reset's
-  // asynchronous edge reaches no register of this domain beyond the synchronizer.
   always @(posedge clk) begin
     if (!clk_running)
       hs_req <= 1'b0;
@@ -80,33 +94,26 @@ module apb_if (
     end
   end
 
+  // Track the transfer. Both resets clear it through their synchronizers, so
+  // rst_n alone brings it to idle after scan mode or a clipped pclk pulse.
+  always @(posedge clk) begin
+    responded <= refuse || finish;
+    if (!slave_running || !clk_running || finish)
+      owned <= 1'b0;
+    else if (launch)
+      owned <= 1'b1;
+  end
+
   // Answer the APB transfer
   always @(posedge clk or negedge presetn) begin
     if (!presetn) begin
-      owned   <= 1'b0;
       pready  <= 1'b0;
       pslverr <= 1'b0;
       prdata  <= 32'b0;
     end else begin
-      pready  <= 1'b0;
-      pslverr <= 1'b0;
-      prdata  <= 32'b0;
-      if (!pready) begin
-        if (!clk_running) begin
-          if (psel) begin
-            owned   <= 1'b0;
-            pready  <= 1'b1;
-            pslverr <= 1'b1;
-          end
-        end else if (owned && complete) begin
-          owned   <= 1'b0;
-          pready  <= 1'b1;
-          pslverr <= hs_error;
-          prdata  <= hs_rdata;
-        end else if (launch) begin
-          owned <= 1'b1;
-        end
-      end
+      pready  <= refuse || finish;
+      pslverr <= refuse || (finish && hs_error);
+      prdata  <= finish ? hs_rdata : 32'b0;
     end
   end
 

@@ -206,8 +206,6 @@ module reg_file (
     if (!rst_n) begin
       state      <= IDLE;
       hs_ack     <= 1'b0;
-      hs_rdata   <= 32'b0;
-      hs_error   <= 1'b0;
       host_req   <= 1'b0;
       host_write <= 1'b0;
       host_index <= 5'd0;
@@ -231,20 +229,14 @@ module reg_file (
               host_wdata <= hs_wdata;
               state      <= MEM_REQUEST;
             end else if (memory_space) begin
-              hs_rdata <= 32'b0;
-              hs_error <= 1'b1;
               hs_ack   <= 1'b1;
               state    <= ACK;
             end else if (register_space) begin
-              hs_rdata   <= hs_write ? 32'b0 : read_value;
-              hs_error   <= register_error;
               hs_ack     <= 1'b1;
               cal_start  <= register_write && cal_request;
               fold_start <= register_write && fold_request;
               state      <= ACK;
             end else begin
-              hs_rdata <= 32'b0;
-              hs_error <= 1'b1;
               hs_ack   <= 1'b1;
               state    <= ACK;
             end
@@ -260,8 +252,6 @@ module reg_file (
         end
 
         MEM_READ: begin
-          hs_rdata <= host_write ? 32'b0 : mem_word;
-          hs_error <= 1'b0;
           hs_ack   <= 1'b1;
           state    <= ACK;
         end
@@ -273,6 +263,18 @@ module reg_file (
           end
         end
       endcase
+    end
+  end
+
+  // Hold the response without reset, so that it stays as given until the
+  // pclk side has taken it, even when the clk domain resets meanwhile.
+  always @(posedge clk) begin
+    if (access_start && !(memory_space && !memory_refused)) begin
+      hs_rdata <= register_space && !hs_write ? read_value : 32'b0;
+      hs_error <= register_space ? register_error : 1'b1;
+    end else if (state == MEM_READ) begin
+      hs_rdata <= host_write ? 32'b0 : mem_word;
+      hs_error <= 1'b0;
     end
   end
 
