@@ -70,8 +70,17 @@ reason = "the BIST background is written through the TAP before the start, which
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 reason = "asserted asynchronously and released through the reset synchronizer of each clock"
+
+# presetn clears its synchronizer alone. The APB slave takes the synchronizer's
+# output as data only through a synchronizer of its own, which the crossing
+# check does not follow (make reset-paths does).
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_scan.u_presetn_sync.stage1", "u_scan.u_presetn_sync.stage2"]
+reason = "asserted asynchronously and released through the reset synchronizer of pclk, whose two flip-flops are the only registers that the pin clears"
 
 [[crossing]]
 scheme = "other"
