@@ -20,6 +20,34 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $port_buffers] port buffers kept"
 
+# Give the group clock gates' enables their own branch of the scan enable.
+# Left on the enable's tree of some 10,000 scan pins, they were reached through
+# more than twenty repair buffers after the clock tree and missed setup in
+# shift by 0.5 ns, since the gates sit at the tree's root.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable_net getITerms]
+set port_load [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[$port_load getMaster] getName]]} {
+    set scan_enable_net [[$port_load findITerm X] getNet]
+}
+set gate_net [odb::dbNet_create $block scan_en_gates]
+set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] scan_en_gates_buffer]
+[$gate_buffer findITerm A] connect $scan_enable_net
+[$gate_buffer findITerm X] connect $gate_net
+set moved 0
+foreach iterm [$scan_enable_net getITerms] {
+    if {[$iterm isInputSignal] && [string match u_scan.* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $gate_net
+        incr moved
+    }
+}
+if {$moved == 0} {
+    error "place: no scan control pin on the scan enable net [$scan_enable_net getName]"
+}
+global_connect
+puts "place: $moved scan control pins moved from [$scan_enable_net getName] behind [$gate_buffer getName]"
+
 # Global placement, timing driven
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
