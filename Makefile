@@ -226,3 +226,4 @@ include ci.mk
 include handoff.mk
 include shift_activity.mk
 include shift_current.mk
+include reset_paths.mk

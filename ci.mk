@@ -25,7 +25,7 @@ ci-layout:
 	$(MAKE) ci-flow equiv test-equiv scan-sim test-scan-sim ROUTE_OVERFLOW_TRIAL=1 \
 	    SCAN_SIM_STAGE=eco SCAN_SIM_DATABASE=$(BUILD)/eco/eco.odb
 
-ci: cases-check model-check bench-check four-state test-four-state ci-layout
+ci: cases-check model-check bench-check four-state test-four-state test-reset-paths ci-layout
 
 # Four-state reset check, on the RTL and on a copy with a reset removed
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -61,7 +61,7 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release,--record)
 SIGNOFF_SHIFT_THREADS ?= $(SIDE_THREADS)
 .PHONY: signoff own-checks
 own-checks:
-	$(MAKE) gds check-layout clock-final test-clock-final four-state test-four-state equiv test-equiv \
+	$(MAKE) gds check-layout clock-final test-clock-final four-state test-four-state reset-paths test-reset-paths equiv test-equiv \
 	    scan-sim test-scan-sim shift-current test-shift-current handoff test-handoff ROUTE_OVERFLOW_TRIAL=1 \
 	    SCAN_SIM_STAGE=final SCAN_SIM_DATABASE=$(BUILD)/final/$(DESIGN).v SCAN_SIM_CHAINS=$(BUILD)/final/chains.txt
 
