@@ -51,6 +51,37 @@ puts "place: $moved scan control pins moved from [$scan_enable_net getName] behi
 # Global placement, timing driven
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# Put each output buffer against its pin. The placer leaves them anywhere
+# along their nets, and output buffers left mid-die drove their pins' wires
+# past the capacitance limit, which repair cannot mend behind a kept buffer.
+# Input buffers stay where the placer puts them, because against their pins
+# they crowded the channel under the memories' pins.
+set core [$block getCoreArea]
+set moved 0
+foreach name $port_buffers {
+    if {![string match output* $name]} continue
+    set inst [$block findInst $name]
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 1} {
+            set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+        }
+    }
+    if {$pin eq ""} {
+        error "place: port buffer $name has no port"
+    }
+    set box [$pin getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "place: $moved output port buffers put against their pins"
+
 # Repair slew, capacitance and fanout. The scan enable is held by case
 # analysis in this mode but still needs its buffer tree, which the tool's own
 # options in REPAIR_DESIGN_ARGS ask for.
