@@ -28,9 +28,12 @@ set rules [write_corner_rules $out/rules_slow.rules slow]
 # On these wires the flow's timer reads less setup slack than sign-off: on
 # the final layout of commit 75aa0b9 the twenty worst sign-off paths of each
 # mode read 0.095 to 0.287 ns less at both corners, and none read more (run
-# n70-a). Hold read within 0.042 ns below and 0.001 ns above. The aim keeps
-# 0.05 ns of setup for paths outside that sample.
-set setup_aim 0.05
+# n70-a). Hold read within 0.042 ns below and 0.001 ns above. The constant
+# trees below are routed again after the repair, and on the layout of run
+# n71-d the report after them read up to 0.164 ns less than the repair's last
+# round (-0.099 against +0.065 ns at an aim of 0.05, +0.056 against +0.218 ns
+# at 0.15). The aim of 0.25 ns covers that loss.
+set setup_aim 0.25
 repair_routed 3 $setup_aim $::env(HOLD_MARGIN) $rules $out/drc.rpt {-slew_margin 10 -cap_margin 15}
 
 # Constant trees. The repairs buffer some tie cells' nets like any other, and
