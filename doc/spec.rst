@@ -453,9 +453,9 @@ pauses while ``seq_burst`` is high. ``fold_busy`` falls and
 
 The sequencer link holds a message on ``seq_valid`` and ``seq_data`` until it
 is transferred, with registered outputs and a skid buffer for full
-throughput. The firing-code bus has two stages, both placed in the east of
-the control band (Lacebark-TCE Integration Notes, section "Firing-code
-crossing"), clocked by group clocks 1 and 2. Its
+throughput. The firing-code bus has two stages, clocked by group clocks 1
+and 2, whose places are given in Lacebark-TCE Integration Notes, section
+"Firing-code crossing". Its
 latency is exactly two cycles, it never stalls and no reset of the block
 touches it, because the sequencer counts on the latency and owns the bus.
 The capture looks at the code in the first stage, which holds the value that
@@ -933,8 +933,8 @@ TopMetal1, whose 7.2 um gcells hold only two tracks, so that the wires that
 cross the macro rows can use TopMetal1 over the macros as the plan's reserve. The
 firing-code bus therefore never crosses a macro. It is routed on Metal3 and
 Metal5 over the placed rows of the control band, which carries no Metal5
-power straps. Both stages are placed in the east of the control band, as
-Lacebark-TCE Integration Notes, section "Firing-code crossing", gives.
+power straps. The places of its two stages are given in Lacebark-TCE
+Integration Notes, section "Firing-code crossing".
 
 The chip's TopMetal2 feeds each rail at six taps, three on the north edge and
 three on the south, at one sixth, one half and five sixths of the width. The
