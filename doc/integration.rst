@@ -12,18 +12,21 @@ Interface, and the design in Lacebark-TCE Specification.
 
 You receive the layout in GDS, an abstract LEF, a timing model for each
 corner, the netlist, parasitics, constraints for each mode and the scan chain
-description (section "Views"). All of them come from the layout of release
-1.0, commit 066338c. Each figure below names the run that made it. Run
-``release-1.0`` is ``make signoff RELEASE=1`` of that commit in a clean
-checkout, in which the sign-off command gave SIGNOFF PASS under its release
-bars in the functional, shift and BIST modes, for the functional and the
-scan shift workload.
+description (section "Views"). All of them come from run ``n71-f``, the layout
+of commit 0c58278, built by ``make`` through the final layout, the project's
+own checks, the memory clock report, the shift current analysis and the
+hand-off views. Each figure below names the run that made it. Run ``n71-f``
+has not been signed off, so the figures that only the sign-off command gives
+are still those of the previous layout, run ``release-1.0``. That run is
+``make signoff RELEASE=1`` of commit 066338c in a clean checkout, in which the
+sign-off command gave SIGNOFF PASS under its release bars in the functional,
+shift and BIST modes, for the functional and the scan shift workload.
 
 
 Outline
 =======
 
-.. list-table:: Outline (final DEF of run release-1.0)
+.. list-table:: Outline (final DEF of run n71-f)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -37,8 +40,8 @@ Outline
      - 2,568.00 x 1,712.34 (4.397 mm2)
      - lower left corner at (39.84, 26.46)
 
-The long axis runs west to east. Utilization on the final layout is 63.3%
-(run release-1.0).
+The long axis runs west to east. Utilization on the final layout is 63.2%
+(layout check of run n71-f).
 
 Pins
 ----
@@ -48,7 +51,7 @@ All signal pins lie on the die edge. Pins on the north and south edges are
 0.80 by 0.20 um on Metal3 or Metal5. Spans are the x or y range of the pin
 centres.
 
-.. list-table:: Signal pins (final DEF of run release-1.0)
+.. list-table:: Signal pins (final DEF of run n71-f)
    :header-rows: 1
    :widths: 22 8 34 8 14 14
 
@@ -82,19 +85,19 @@ centres.
      - ``tms``, ``tdi``, ``tdo``
      - 3
      - Metal2, Metal4
-     - x 1,511.52 to 1,514.40
+     - x 1,459.68 to 1,467.36
    * - Sequencer link
      - north
      - ``seq_valid``, ``seq_data[63:0]``, ``seq_ready``, ``seq_burst``
      - 67
      - Metal2, Metal4
-     - x 1,524.00 to 1,741.92
+     - x 1,524.00 to 1,621.92
    * - Receive stream
      - south
      - ``rx_valid``, ``rx_data[191:0]``
      - 193
      - Metal2, Metal4
-     - x 1,118.88 to 1,944.48
+     - x 1,074.72 to 1,918.56
    * - Firing-code bus in
      - west
      - ``fb_in_valid``, ``fb_in_code[255:0]``
@@ -140,7 +143,7 @@ the edge of its bar a rail's shape lies at one sixth, one half and five sixths
 of the die width. On the far edge it lies on the end of the strap nearest
 those points, so the far-edge shapes are displaced by up to 50.56 um.
 
-.. list-table:: Supply pin shapes on TopMetal1 (final DEF of run release-1.0)
+.. list-table:: Supply pin shapes on TopMetal1 (final DEF of run n71-f)
    :header-rows: 1
    :widths: 10 10 25 25 30
 
@@ -299,10 +302,10 @@ the memories and clock gates left out. In scan mode the APB registers run on
 
 The memory clock report of the final layout (``make clock-final``) gives the
 spread in functional mode, with the late arrival at the slow corner and the
-early arrival at the fast corner. It leaves out the 93 registers of the APB
+early arrival at the fast corner. It leaves out the 96 registers of the APB
 side, which the test clock multiplexer also puts on ``clk``.
 
-.. list-table:: Register clock arrival, ns (run release-1.0, make clock-final)
+.. list-table:: Register clock arrival, ns (run n71-f, make clock-final)
    :header-rows: 1
 
    * - Clock
@@ -311,12 +314,12 @@ side, which the test clock multiplexer also puts on ``clk``.
      - Fast, early (min, mean, max)
    * - ``clk``
      - 9,885
-     - 3.006, 3.136, 3.599
-     - 1.200, 1.254, 1.353
+     - 2.900, 3.029, 3.518
+     - 1.196, 1.237, 1.322
    * - ``tck``
      - 88
-     - 0.848, 0.853, 0.860
-     - 0.310, 0.312, 0.314
+     - 0.795, 0.803, 0.811
+     - 0.294, 0.304, 0.311
 
 Memory clock lead
 -----------------
@@ -330,7 +333,7 @@ at the fast corner. The routed repair trims each memory branch on the slow
 corner's wires as sign-off extracts them (Lacebark-TCE Specification,
 sections "Memories" and "Clock").
 
-.. list-table:: Memory clock lead over the memory's output register (run release-1.0, make clock-final)
+.. list-table:: Memory clock lead over the memory's output register (run n71-f, make clock-final)
    :header-rows: 1
 
    * - Corner
@@ -338,18 +341,18 @@ sections "Memories" and "Clock").
      - Lead (ns)
      - Required lead (ns)
    * - Slow, late arrival
-     - 2.155 to 2.371
-     - 0.862 to 0.981
+     - 2.021 to 2.200
+     - 0.849 to 0.986
      - 0.8 to 1.0
    * - Fast, early arrival
-     - 0.781 to 0.853
-     - 0.420 to 0.481
+     - 0.734 to 0.806
+     - 0.431 to 0.494
      - at least 0.4
 
-The fast-corner margin is thin. Banks 8 and 2 lead by 0.420 and 0.422 ns. If you time
-the block with other parasitics or derates than sign-off's, check the hold
-of the memory inputs, because it rests on this lead. The lead is part of the
-block's clock tree, and the timing models and the SPEF contain it.
+The fast-corner margin is thin. Banks 13 and 12 lead by 0.431 and 0.436 ns. If
+you time the block with other parasitics or derates than sign-off's, check the
+hold of the memory inputs, because it rests on this lead. The lead is part of
+the block's clock tree, and the timing models and the SPEF contain it.
 
 What the budgets count from
 ---------------------------
@@ -366,8 +369,9 @@ ns of it in ``shift``, where the chains make almost every register a port
 register (run release-1.0).
 
 The timing models refer their arcs to the clock pins, so the insertion delay
-is inside them. In the slow model, for example, ``rx_data[0]`` must hold
-about 1.9 ns after the edge at ``clk``.
+is inside them. In the slow model of run n71-f, for example, ``rx_data[0]``
+must hold 1.56 to 1.73 ns after the edge at ``clk`` for transitions up to
+0.17 ns.
 
 
 Port budgets
@@ -444,7 +448,7 @@ firing schedule counts these two cycles, so the latency must stay exactly
 two. The stages therefore have no reset and never stall, and their outputs
 are unknown until two edges after their inputs are known.
 
-.. list-table:: Bus registers (final DEF of run release-1.0)
+.. list-table:: Bus registers (final DEF of run n71-f)
    :header-rows: 1
    :widths: 12 38 14 18 18
 
@@ -456,21 +460,22 @@ are unknown until two edges after their inputs are known.
    * - 1
      - ``u_fb.stage1_valid``, ``u_fb.stage1_code[255:0]``
      - group clock 1
-     - 2,010.7 to 2,374.1
-     - 1,413.7 to 1,580.0
+     - 843.4 to 1,696.3
+     - 1,462.9 to 1,580.0
    * - 2
      - ``u_fb.stage2_valid``, ``u_fb.stage2_code[255:0]``
      - group clock 2
-     - 2,387.5 to 2,573.8
-     - 1,421.3 to 1,587.6
+     - 1,250.9 to 2,190.2
+     - 1,459.1 to 1,580.0
 
-The positions are the origins of the 514 scan flip-flops. Both stages lie
-in the east part of the control band, so the wires from the west pins to
-stage 1 run about 2 mm inside the block, and those from stage 2 to the east
-pins at most 0.27 mm. The bus nets are routed on Metal3 to Metal5. In scan
-mode the stage registers are part of the chains of groups 1 and 2, so
-``fb_out_valid`` and ``fb_out_code`` carry chain data while the tester
-shifts. Keep the pulser channel logic from acting on them in scan mode.
+The positions are the origins of the 514 scan flip-flops. Stage 1 is spread
+over the middle third of the control band and stage 2 from its centre towards
+the east, so the wires from the west pins to stage 1 run 0.84 to 1.70 mm
+inside the block, and those from stage 2 to the east pins 0.46 to 1.40 mm. The
+bus nets are routed on Metal3 to Metal5. In scan mode the stage registers are
+part of the chains of groups 1 and 2, so ``fb_out_valid`` and ``fb_out_code``
+carry chain data while the tester shifts. Keep the pulser channel logic from
+acting on them in scan mode.
 
 
 Resets
@@ -606,11 +611,11 @@ With stagger enabled, group g shifts on edges 4i + g + 1 of each load (i =
 0, 1, 2 and so on), so each group shifts on every fourth ``clk`` edge and no
 two groups share an edge. The phase counter is held at 0 while ``scan_en``
 is low, so group 0 takes the first shift edge after each capture. A load of
-the longest chain (627 bits) takes 2,508 ``clk`` edges, 25.08 us. Stagger can
+the longest chain (628 bits) takes 2,512 ``clk`` edges, 25.12 us. Stagger can
 be disabled for debugging, but the enabled groups then shift on each
 edge, which exceeds the tester's shift-current budget.
 
-.. list-table:: Chains (chain description of the final layout, run release-1.0)
+.. list-table:: Chains (chain description of the final layout, run n71-f)
    :header-rows: 1
 
    * - Group
@@ -620,8 +625,8 @@ edge, which exceeds the tester's shift-current budget.
      - Lockup latches
    * - 0
      - 0 to 3
-     - 626, 627, 627, 627
-     - 2,507
+     - 627, 628, 627, 628
+     - 2,510
      - 1, on chain 2
    * - 1
      - 4 to 7
@@ -639,11 +644,11 @@ edge, which exceeds the tester's shift-current budget.
      - 2,496
      - 0
 
-The chains hold 9,970 flip-flops. The chains spread by 1.3% and the groups
-by 1.2%, against 10% allowed. The scan shift simulation (``make scan-sim``)
+The chains hold 9,973 flip-flops. The chains spread by 1.5% and the groups
+by 1.3%, against 10% allowed. The scan shift simulation (``make scan-sim``)
 on the final netlist measured each chain at its described length and passed
-(run release-1.0).
-Chain 2 starts with the 89 APB registers, which are clocked through the test
+(run n71-f).
+Chain 2 starts with the 92 APB registers, which are clocked through the test
 clock multiplexer, and passes to the tree of group 0 through the lockup latch
 ``scan_lockup_2`` (``sg13g2_dllrq_1``). The latch adds no bit to the chain.
 The other chains stay on one clock tree.
@@ -653,10 +658,10 @@ and below it a line for each cell in shift order, the first next to
 ``scan_in``::
 
     chain 2 group 0 length 627 lockup 1 scan_in scan_in[2] scan_out scan_out[2]
-      flop u_apb.hs_wdata[6]$_DFFE_PP_ pclk/group0
+      flop u_apb.u_irq_sync.stage2$_DFF_PN0_ pclk/group0
       ...
       latch scan_lockup_2 pclk/group0
-      flop u_corr.u_lane[0].u_lane.sum_re[28]$_DFF_P_ group0
+      flop u_corr.u_lane[0].u_lane.product_qi[8]$_DFF_P_ group0
 
 The length counts flip-flops. The last field of a cell is the clock gate
 behind it (``group0`` to ``group3``), with ``pclk/`` in front for a register
@@ -675,13 +680,13 @@ Shift current
 The stagger spreads the shift current of the four groups over four ``clk``
 edges. The table gives the charge drawn from VDD on each shift edge of the
 scan shift simulation of the final netlist, over the flush of a load, the
-capture and the unload of the next (5,272 shift edges), with the stagger and
+capture and the unload of the next (5,280 shift edges), with the stagger and
 on a copy of the netlist whose four groups all take group 0's edges. Each
 rising transition of a net counts its wire capacitance from the typical
 SPEF plus the input pin capacitance of its loads at 1.2 V (``make
-shift-current``, run release-1.0).
+shift-current``, run n71-f).
 
-.. list-table:: Charge per shift edge (run release-1.0)
+.. list-table:: Charge per shift edge (run n71-f)
    :header-rows: 1
 
    * - Case
@@ -690,26 +695,26 @@ shift-current``, run release-1.0).
      - Mean (pC)
      - Capture edge (pC)
    * - Stagger, each group on its own edge
-     - 248
-     - 206.3
+     - 243
+     - 202.8
      - 122
-     - 496
+     - 492
    * - All groups on the same edge
-     - 775
-     - 645.9
-     - 119
-     - 497
+     - 803
+     - 669.5
+     - 120
+     - 493
 
-The stagger lowers the peak per edge 3.13 times and leaves the mean at 0.98
-of the unstaggered one. Spread over the 10 ns shift cycle, the staggered peak
-is 24.8 mA and the mean 12.2 mA. The capture edge, which every group takes,
-draws about twice the staggered peak, so it is the edge that your tester's
-budget must cover. The figures leave out the cells' internal power (the
-flip-flops' own clock nodes and short-circuit current, twice the switching
-power in the shift workload by the sign-off command's power check), glitches, since the simulation has
-no cell delays, and the nets inside the memories. They come from the
-bench's patterns (a random flush and an alternating unload), not from ATPG
-patterns.
+The stagger lowers the peak per edge 3.30 times and changes the mean little
+(the unstaggered mean is 0.98 of the staggered one). Spread over the 10 ns
+shift cycle, the staggered peak is 24.3 mA and the mean 12.2 mA. The capture
+edge, which every group takes, draws about twice the staggered peak, so it is
+the edge that your tester's budget must cover. The figures leave out the
+cells' internal power (the flip-flops' own clock nodes and short-circuit
+current, twice the switching power in the shift workload by the sign-off
+command's power check), glitches, since the simulation has no cell delays, and
+the nets inside the memories. They come from the bench's patterns (a random
+flush and an alternating unload), not from ATPG patterns.
 
 Memory BIST
 -----------
@@ -757,7 +762,7 @@ Views
 
 ``make handoff`` writes the views to ``build/lacebark_tce/handoff/`` and
 checks that the netlist, the LEF and each timing model have the same ports.
-The views below are those of run release-1.0. The slow corner is 1.08 V
+The views below are those of run n71-f. The slow corner is 1.08 V
 and 125 C, the typical 1.2 V and 25 C and the fast 1.32 V and -40 C (the
 memories' fast view is at -55 C).
 
