@@ -52,7 +52,7 @@
       "+test=burst",
       "+test=apb_owners",
       "+test=presetn,fb_reset",
-      "+test=resets",
+      "+test=resets,apb_rst_n",
       "+test=tap_bist",
       "+test=stress",
       "+test=scan_shift"

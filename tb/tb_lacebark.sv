@@ -263,20 +263,21 @@ module tb_lacebark;
   // run one test by name
   task automatic run_test(input string name);
     case (name)
-      "workload":    test_workload();
-      "fullscale":   test_sweep_case("fullscale");
-      "phases":      test_phases();
-      "fold_limits": test_fold_limits();
-      "long_delay":  test_sweep_case("long_delay");
-      "burst":       test_burst();
-      "apb_owners":  test_apb_owners();
-      "fb_reset":    test_fb_reset();
-      "presetn":     test_presetn();
-      "resets":      test_resets();
-      "tap_bist":    test_tap_bist();
-      "stress":      test_stress();
-      "scan_shift":  test_scan_shift();
-      default:       fail($sformatf("unknown test %s", name));
+      "workload":      test_workload();
+      "fullscale":     test_sweep_case("fullscale");
+      "phases":        test_phases();
+      "fold_limits":   test_fold_limits();
+      "long_delay":    test_sweep_case("long_delay");
+      "burst":         test_burst();
+      "apb_owners":    test_apb_owners();
+      "fb_reset":      test_fb_reset();
+      "presetn":       test_presetn();
+      "resets":        test_resets();
+      "tap_bist":      test_tap_bist();
+      "stress":        test_stress();
+      "scan_shift":    test_scan_shift();
+      "apb_rst_n":     test_apb_rst_n();
+      default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask
 

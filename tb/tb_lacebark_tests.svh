@@ -16,6 +16,7 @@
       "fb_reset":    return 100_000.0;
       "presetn":     return 300_000.0;
       "scan_shift":  return 200_000.0;
+      "apb_rst_n":   return 300_000.0;
       default:       return 1_000_000.0;
     endcase
   endfunction
@@ -1306,4 +1307,179 @@
     word = random32();
     apb_write(memory_address(MEMORY_LAW, 77), word);
     apb_expect(memory_address(MEMORY_LAW, 77), word, "focal law written after scan mode");
+  endtask
+
+  // rst_n, scan exit and the APB handshake
+  localparam int APB_DONE_EDGES = 16;
+  localparam int FALL_DONE_EDGES = 4;
+  localparam int FALL_LATE_EDGES = 5;
+  localparam logic [15:0] ADDR_UNMAPPED = 16'h0038;
+  localparam real NO_FALL_NS = -1000.0;
+
+  // make one APB transfer, with rst_n falling fall_ns after the edge that ends its setup phase (at most
+  // 15 ns before it, or never with NO_FALL_NS), and give its length in pclk edges from that edge (0 if
+  // no pready within limit edges)
+  task automatic apb_transfer_fall(input logic write, input logic [15:0] address, input logic [31:0] write_data,
+                                   input real fall_ns, input int limit,
+                                   output logic [31:0] read_data, output logic error, output int length);
+    int   ticket;
+    logic ready_seen;
+
+    ticket = apb_ticket_next;
+    apb_ticket_next++;
+    while (apb_ticket_serving != ticket) @(posedge pclk);
+    read_data = '0;
+    error = 1'b0;
+    length = 0;
+
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? write_data : random32();
+    apb_transfers++;
+
+    fork
+      if (fall_ns > -PCLK_SAMPLE_NS) begin
+        #(PCLK_PERIOD_NS - PCLK_DRIVE_NS + fall_ns);
+        pulse_resets(RESET_CLK, RESET_MINIMUM_NS);
+      end
+      begin
+        @(posedge pclk);
+        ready_seen = 1'b0;
+        while (!ready_seen && length < limit) begin
+          #(PCLK_DRIVE_NS);
+          penable = 1'b1;
+          #(PCLK_SAMPLE_NS - PCLK_DRIVE_NS);
+          ready_seen = pready === 1'b1;
+          error = pslverr;
+          read_data = prdata;
+          @(posedge pclk);
+          length++;
+        end
+        #(PCLK_DRIVE_NS);
+        psel = 1'b0;
+        penable = 1'b0;
+        if (!ready_seen) length = 0;
+      end
+    join
+    apb_ticket_serving++;
+  endtask
+
+  // sweep rst_n falls over transfers that wait for the clk domain
+  task automatic test_apb_rst_n();
+    localparam int KINDS = 4;
+    localparam int FALLS = 36;
+    localparam logic [31:0] LAW_WORD = 32'hA5C3_1E07;
+    string       kind_name [0:KINDS-1];
+    int          early [0:KINDS-1];
+    int          ready_before [0:KINDS-1];
+    int          own [0:KINDS-1];
+    int          refused [0:KINDS-1];
+    int          wrong [0:KINDS-1];
+    int          late [0:KINDS-1];
+    int          longest = 0;
+    int          waiting = 0;
+    int          wrong_total = 0;
+    int          slow_total = 0;
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic        error;
+    int          length;
+    int          before_fall;
+    int          after_fall;
+    real         fall_ns;
+    bit          own_response;
+    string       seen;
+
+    kind_name[0] = "HALF_PITCH write";
+    kind_name[1] = "law word read";
+    kind_name[2] = "ID write";
+    kind_name[3] = "unmapped read";
+    for (int k = 0; k < KINDS; k++) begin
+      early[k] = 0;
+      ready_before[k] = 0;
+      own[k] = 0;
+      refused[k] = 0;
+      wrong[k] = 0;
+      late[k] = 0;
+    end
+
+    reset_all(300.0);
+    apb_write(memory_address(MEMORY_LAW, 7), LAW_WORD);
+    apb_expect(memory_address(MEMORY_LAW, 7), LAW_WORD, "focal-law table 0 word 7 before the falls");
+
+    // Step the fall by 3.1 ns from 11.7 ns before the end of the setup phase to 96.8 ns after it,
+    // which spans the launch and the acknowledge of a register and of a memory read and never
+    // meets a pclk edge. A random wait between transfers also moves clk against pclk, by 0.65 ns
+    // per pclk cycle.
+    progress($sformatf("rst_n falls %0d times for each of %0d transfer kinds, -11.7 to 96.8 ns from the end of the setup phase", FALLS, KINDS));
+    for (int i = 0; i < FALLS; i++)
+      for (int k = 0; k < KINDS; k++) begin
+        fall_ns = -11.7 + 3.1 * i;
+        write = (k == 0 || k == 2);
+        case (k)
+          0:       address = ADDR_HALF_PITCH;
+          1:       address = memory_address(MEMORY_LAW, 7);
+          2:       address = ADDR_ID;
+          default: address = ADDR_UNMAPPED;
+        endcase
+        expected = (k == 1) ? LAW_WORD : 32'h0;
+        apb_transfer_fall(write, address, 32'h0000_5A00 | 32'(i), fall_ns, APB_DONE_EDGES, data, error, length);
+        before_fall = (fall_ns < 0.0) ? 0 : int'($floor(fall_ns / PCLK_PERIOD_NS));
+        after_fall = length - before_fall;
+
+        // judge the response
+        own_response = (k == 0) ? !error : (k == 1) ? (!error && data === expected) : (error === 1'b1 && data === 32'h0);
+        seen = $sformatf("pslverr %b, prdata %08h", error, data);
+        if (length == 0) begin
+          wrong[k]++;
+          wrong_total++;
+          $display("[%0.1f ns] %s: %s with rst_n falling %0.1f ns after setup got no pready in %0d pclk edges",
+                   $realtime, test_name, kind_name[k], fall_ns, APB_DONE_EDGES);
+        end else if (after_fall <= 0)
+          early[k]++;
+        else if (after_fall == 1)
+          ready_before[k]++;
+        if (length > 0 && after_fall > 0) begin
+          waiting += (after_fall > 1);
+          longest = (after_fall > longest) ? after_fall : longest;
+          if (after_fall > FALL_DONE_EDGES) late[k]++;
+          if (after_fall > FALL_LATE_EDGES) begin
+            slow_total++;
+            $display("[%0.1f ns] %s: %s with rst_n falling %0.1f ns after setup completed %0d pclk edges after the fall",
+                     $realtime, test_name, kind_name[k], fall_ns, after_fall);
+          end
+        end
+        if (length == 0) ;
+        else if (own_response)
+          own[k]++;
+        else if (error === 1'b1 && data === 32'h0 && after_fall > 1)
+          refused[k]++;
+        else begin
+          wrong[k]++;
+          wrong_total++;
+          $display("[%0.1f ns] %s: %s with rst_n falling %0.1f ns after setup completed %0d edges after the fall with %s",
+                   $realtime, test_name, kind_name[k], fall_ns, after_fall, seen);
+        end
+
+        // keep clear of the three pclk cycles after the rise, in which either answer is allowed
+        repeat (5 + random_range(0, 9)) @(posedge pclk);
+      end
+
+    // report the outcomes
+    for (int k = 0; k < KINDS; k++)
+      progress($sformatf("%s: %0d own response, %0d pslverr with prdata 0, %0d wrong, %0d done before the fall, %0d ready at the fall, %0d past edge %0d",
+                         kind_name[k], own[k], refused[k], wrong[k], early[k], ready_before[k], late[k], FALL_DONE_EDGES));
+    progress($sformatf("%0d transfers were waiting at the fall, the slowest completed %0d pclk edges after it", waiting, longest));
+    if (wrong_total > 0)
+      fail($sformatf("%0d of %0d transfers cut by rst_n completed with a wrong response", wrong_total, FALLS * KINDS));
+    if (slow_total > 0)
+      fail($sformatf("%0d transfers completed later than pclk edge %0d after the rst_n fall", slow_total, FALL_LATE_EDGES));
+    apb_expect(memory_address(MEMORY_LAW, 7), LAW_WORD, "focal-law table 0 word 7 after the falls");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after the falls");
   endtask
