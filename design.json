@@ -52,7 +52,7 @@
       "+test=burst",
       "+test=apb_owners",
       "+test=presetn,fb_reset",
-      "+test=resets,apb_rst_n",
+      "+test=resets,apb_rst_n,apb_scan_exit,apb_psel_drop",
       "+test=tap_bist",
       "+test=stress",
       "+test=scan_shift"

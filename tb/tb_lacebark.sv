@@ -277,6 +277,8 @@ module tb_lacebark;
       "stress":        test_stress();
       "scan_shift":    test_scan_shift();
       "apb_rst_n":     test_apb_rst_n();
+      "apb_scan_exit": test_apb_scan_exit();
+      "apb_psel_drop": test_apb_psel_drop();
       default:         fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1483,3 +1483,111 @@
     apb_expect(memory_address(MEMORY_LAW, 7), LAW_WORD, "focal-law table 0 word 7 after the falls");
     apb_expect(ADDR_ID, ID_VALUE, "ID after the falls");
   endtask
+
+  // read ID after rst_n alone, and recover with presetn if the APB hangs
+  task automatic read_id_after_rst_n(input string what);
+    logic [31:0] data;
+    logic        error;
+    int          length;
+
+    // start after the three pclk cycles that follow the rise
+    wait (rst_n === 1'b1);
+    repeat (6) @(posedge pclk);
+    apb_transfer_fall(1'b0, ADDR_ID, 32'h0, NO_FALL_NS, APB_DONE_EDGES, data, error, length);
+    if (length == 0) begin
+      fail($sformatf("%s: read of ID got no pready within %0d pclk edges of its setup phase", what, APB_DONE_EDGES));
+      pulse_resets(RESET_APB, RESET_MINIMUM_NS);
+      repeat (4) @(posedge pclk);
+      apb_transfer_fall(1'b0, ADDR_ID, 32'h0, NO_FALL_NS, APB_DONE_EDGES, data, error, length);
+      progress($sformatf("%s: after presetn, read of ID took %0d pclk edges with pslverr %b, prdata %08h", what, length, error, data));
+    end else if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("%s: read of ID completed with pslverr %b, prdata %08h", what, error, data));
+    else
+      progress($sformatf("%s: read of ID completed after %0d pclk edges", what, length));
+  endtask
+
+  // The read below is launched in scan mode and frozen by stopping clk, as a scan load can leave it.
+  // Leaving scan mode and applying rst_n alone, with psel low and presetn high, must then leave the
+  // APB able to answer.
+  task automatic test_apb_scan_exit();
+    reset_all(300.0);
+    fb_random = 0;
+    apb_expect(ADDR_ID, ID_VALUE, "ID before scan mode");
+
+    // quiet the checks that scan mode trips
+    seq_checks_on = 0;
+    apb_checks_on = 0;
+    irq_checks_on = 0;
+    ready_forced = 1;
+    ready_forced_value = 0;
+    progress("scan mode, then a read of ID launched on a single clk edge");
+    scan_configure(6'h3F, 6'h3E);
+    wait_cycles(4);
+
+    // In scan mode apb_if runs on group 0 of clk. Stop clk, present the setup phase and give
+    // one edge, so that the read is launched but the clk domain never sees the request.
+    clk_stop();
+    #(PCLK_PERIOD_NS);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = ADDR_ID;
+    #(PCLK_PERIOD_NS);
+    clk_give_edges(1);
+    #(PCLK_PERIOD_NS);
+    psel = 1'b0;
+
+    // leave scan mode with the APB idle and clk still stopped
+    progress("leaving scan mode with clk stopped and psel low");
+    scan_configure(6'h3E, 6'h3F);
+    repeat (4) @(posedge pclk);
+    apb_checks_on = 1;
+
+    // Apply rst_n alone, restarting clk just after the fall because its synchronizer needs clk.
+    progress("rst_n alone with psel low, presetn high");
+    fork
+      pulse_resets(RESET_CLK, RESET_MINIMUM_NS);
+    join_none
+    #(1.0);
+    clk_resume();
+    wait (rst_n === 1'b1);
+    wait_cycles(8);
+    ready_forced = 0;
+    seq_checks_on = 1;
+    irq_checks_on = 1;
+    read_id_after_rst_n("after scan mode and rst_n");
+  endtask
+
+  // A master that drops psel of a waiting read while rst_n is low must find the APB answering after it.
+  task automatic test_apb_psel_drop();
+    int ticket;
+
+    reset_all(300.0);
+    apb_expect(ADDR_ID, ID_VALUE, "ID before the dropped read");
+
+    // Fall 1 ns after the setup phase, so that the clk domain resets before it can acknowledge,
+    // and drop psel in the next cycle, before the pclk side sees the reset.
+    progress("read of ID dropped by the master while rst_n is low");
+    ticket = apb_ticket_next;
+    apb_ticket_next++;
+    while (apb_ticket_serving != ticket) @(posedge pclk);
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = ADDR_ID;
+    @(posedge pclk);
+    #(1.0);
+    fork
+      pulse_resets(RESET_CLK, RESET_MINIMUM_NS);
+    join_none
+    #(PCLK_DRIVE_NS - 1.0);
+    penable = 1'b1;
+    @(posedge pclk);
+    #(PCLK_DRIVE_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_ticket_serving++;
+    read_id_after_rst_n("after a read dropped during rst_n");
+  endtask
