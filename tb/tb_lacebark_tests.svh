@@ -1201,8 +1201,8 @@
   localparam real SHIFT_PERIOD_NS = 10.0;
 
   // The chain lengths come from the chain description of the final layout,
-  // whose longest chains (1 to 3, in group 0) hold 627 flip-flops.
-  localparam int LONGEST_CHAIN = 627;
+  // whose longest chains (1 and 3, in group 0) hold 628 flip-flops.
+  localparam int LONGEST_CHAIN = 628;
 
   // Each group takes every fourth edge, so two loads of the longest chain take eight edges a bit.
   localparam int SHIFT_EDGES = 8 * LONGEST_CHAIN;
