@@ -168,7 +168,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The assertion of the ``clk``-domain reset is synchronized as well as
        its release, so ``seq_valid`` and ``seq_data`` clear together just
        after one edge.
-     - bench run resets
+     - test ``resets`` of bench run ``resets,apb_rst_n,apb_scan_exit,apb_psel_drop``
      - passes
    * - S3
      - A burst that started after a calibration firing, before its window
