@@ -3,12 +3,23 @@ Run history
 
 Lacebark-TCE was released as 1.0 from commit 066338c, in run
 ``release-1.0``, after it first reached SIGNOFF PASS at commit 75aa0b9 on the
-same core of 2,568.0 by 1,712.3 um. The table of runs is ``runs.csv``, the
+same core of 2,568.0 by 1,712.3 um. The APB slave was then mended, and the
+layout made anew from the RTL (run ``n71-f``, record "The APB slave repair
+and its layout") was signed off in run ``signoff-n71-f``. The table of runs is ``runs.csv``, the
 sign-off command's figures of the last recorded run are in ``signoff.csv``,
 and each run that decided something has a record of its own in this folder.
 
 Sign-off runs
 -------------
+
+Run ``signoff-n71-f`` is ``make own-checks`` and then the sign-off command
+with ``--record`` on both configurations side by side, in a clean checkout
+beside the locked limits with an empty ``HOME``. The stages and own checks
+were built at commit 0c58278, and the checkout was brought to commit
+e2b0619 by fast-forwards that change no build input before the command ran.
+The first attempt of the command, at commit 61aaeea, was stopped after the
+kernel ended the main configuration's process for want of memory, with a
+test bench build of another working copy beside it.
 
 Run ``release-1.0`` is ``make signoff RELEASE=1`` from a clean checkout of
 commit 066338c beside the locked limits, with an empty ``HOME``: the project's

@@ -170,3 +170,11 @@ ci-bfcfdef,2026-12-25,bfcfdef,eco (CI flow),0.103,,0.090,0,0,,"make ci from a cl
 record-b371e90,2026-12-25,b371e90 (build of bfcfdef),"sign-off record (signoff --only ... --record, both configurations)",0.314,,0.109,0,0,1693340,"lock, bench, size, placement, routing, power, slack, constrained, exceptions and goals passed for both configurations in about 21 min; 18 figures each written to runs/signoff.csv (commit 066338c)"
 release-1.0,2026-12-25,066338c,whole sign-off (make signoff RELEASE=1),0.314,,0.109,0,0,1693340,"SIGNOFF PASS under the release bars for both configurations, 30 checks each, lock and goals included; main 43 min at seven threads, shift 58 min at four beside it; IR 0.85% VDD and 0.83% VSS at 147.65 mW, shift 0.22% and 0.24% at 39.44 mW; hold cells 1.52%; memory clock 0.862 to 0.981 ns slow, 0.420 to 0.481 ns fast; shift charge 248 pC a peak edge against 775 pC unstaggered"
 ci-3017014,2026-12-25,3017014,eco (CI flow),0.103,,0.090,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 31 min, exit 0; eco.def identical to release-1.0's"
+n71-base,2026-12-25,24657b1 (RTL before the APB repair),final,0.103,,0.090,0,0,,"flow of the landed head on a new machine, seven threads; crossing check with the presetn entry narrowed passed 13 of 13, make reset-paths failed 48 registers (u_apb.hs_req and the held transfer)"
+n71-a,2026-12-25,62f1863,final,-0.512,,0.109,,0,,"mended APB slave, flow unchanged, four threads; shift setup -0.953 ns after the tree: scan_en reached the group gates through 24 repair buffers; make reset-paths passed"
+n71-b,2026-12-25,74cc9e3,final,0.069,,0.108,0,0,,"gate enables on a scan_en branch of their own: shift +0.294 ns after the tree; sign-off slack +0.230 ns, hold +0.108 ns; electrical failed: 43 output buffers over 300 fF (worst 401 fF), bank 2 A_ADDR[1] slew 0.934 ns"
+n71-c,2026-12-25,74cc9e3 with every port buffer against its pin,final,-0.955,,0.119,9,0,,"9 tracks of global-route overflow in the channel under the south memories' pins; bank_sel into the capture sum at -0.955 ns after the routed repair; not taken"
+n71-d,2026-12-25,eac2a3a,final,-0.099,,0.090,0,0,,"output buffers against their pins: no pin over a limit; sign-off slack +0.137 ns, hold +0.110 ns, electrical 28 of 28; layout check failed routed_slack (repair's last round +0.065 ns, then the constant trees' route)"
+n71-e,2026-12-25,eac2a3a with repair aim 0.15 ns,final,0.056,,0.092,0,0,,"from the routed database of n71-d; sign-off slack +0.260 ns, hold +0.110 ns"
+n71-f,2026-12-25,0c58278,final,0.120,,0.089,0,0,,"repair aim 0.25 ns, from the routed database of n71-d; sign-off slack +0.325 ns, hold +0.110 ns, electrical 28 of 28; own checks passed: hold cells 1.52%, memory clock lead 0.849 to 0.986 ns slow and 0.431 to 0.494 ns fast"
+signoff-n71-f,2026-12-25,e2b0619 (build of 0c58278),whole sign-off (make own-checks and signoff run --record),0.325,,0.110,0,0,1689000,"clean checkout beside the locked limits with an empty HOME; own checks passed; main configuration SIGNOFF FAIL on one item, shift port skew 0.520 ns against 0.5 ns (u_scan.phase[1]), 28 checks passed, DRC with the extra rules and LVS clean, IR 0.85% VDD and 0.80% VSS at 146.11 mW, in 76 min at six threads; same ECO and final DEF as n71-f"
