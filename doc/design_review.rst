@@ -148,7 +148,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The power analysis is windowed to a span in which all lanes correlate
        while the capture averages.
      - sign-off power and IR with the window, shift-workload IR
-     - passes: 0.85% in the functional window at 147.65 mW and 0.24% at 39.44 mW in the shift workload's configuration, worse rail (release-1.0)
+     - passes: 0.85% in the functional window at 146.11 mW and 0.23% at 39.17 mW in the shift workload's configuration, worse rail (signoff-n71-f)
    * - S1
      - An element firing 100 ns late at 1 MHz has its echo delayed and also
        rotated by 36 degrees. The delay and the phase were both corrected,

@@ -15,12 +15,12 @@ corner, the netlist, parasitics, constraints for each mode and the scan chain
 description (section "Views"). All of them come from run ``n71-f``, the layout
 of commit 0c58278, built by ``make`` through the final layout, the project's
 own checks, the memory clock report, the shift current analysis and the
-hand-off views. Each figure below names the run that made it. Run ``n71-f``
-has not been signed off, so the figures that only the sign-off command gives
-are still those of the previous layout, run ``release-1.0``. That run is
-``make signoff RELEASE=1`` of commit 066338c in a clean checkout, in which the
-sign-off command gave SIGNOFF PASS under its release bars in the functional,
-shift and BIST modes, for the functional and the scan shift workload.
+hand-off views. Each figure below names the run that made it. Run
+``signoff-n71-f`` is the sign-off of that layout: both configurations passed
+every check but one item, the port skew in ``shift`` (section "Clocks"). The
+table of mean clock arrivals is still that of the previous layout, run
+``release-1.0``, which is ``make signoff RELEASE=1`` of commit 066338c, in
+which the sign-off command gave SIGNOFF PASS under its release bars.
 
 
 Outline
@@ -194,10 +194,10 @@ The functional workload is the span of the bench run ``workload`` in which
 every lane correlates while the capture averages the next element (297,135
 to 309,884 ns). The shift workload is the bench run ``scan_shift``, which
 shifts every chain for twice the longest chain at 100 MHz with the stagger
-(5,646 to 55,806 ns, 5,016 shift edges). Both are analysed on the final
+(5,646 to 55,886 ns, 5,024 shift edges). Both are analysed on the final
 netlist at the typical corner.
 
-.. list-table:: Power and static IR drop (run release-1.0)
+.. list-table:: Power and static IR drop (run signoff-n71-f)
    :header-rows: 1
    :widths: 14 13 13 13 14 16 17
 
@@ -209,35 +209,35 @@ netlist at the typical corner.
      - Share of the 2%
      - Left to the chip at 1.25 times
    * - Functional
-     - 147.65 mW
+     - 146.11 mW
      - VDD
-     - 0.85% (10.3 mV)
-     - 1.07% (12.8 mV)
+     - 0.85% (10.1 mV)
+     - 1.06% (12.7 mV)
      - 53%
-     - 0.93% (11.2 mV)
+     - 0.94% (11.3 mV)
    * - Functional
-     - 147.65 mW
+     - 146.11 mW
      - VSS
-     - 0.83% (9.9 mV)
-     - 1.03% (12.4 mV)
-     - 52%
-     - 0.97% (11.6 mV)
+     - 0.80% (9.6 mV)
+     - 1.00% (12.0 mV)
+     - 50%
+     - 1.00% (12.0 mV)
    * - Scan shift
-     - 39.44 mW
+     - 39.17 mW
      - VDD
-     - 0.22% (2.7 mV)
-     - 0.28% (3.3 mV)
-     - 14%
-     - 1.72% (20.7 mV)
+     - 0.21% (2.6 mV)
+     - 0.27% (3.2 mV)
+     - 13%
+     - 1.73% (20.8 mV)
    * - Scan shift
-     - 39.44 mW
+     - 39.17 mW
      - VSS
-     - 0.24% (2.9 mV)
-     - 0.30% (3.6 mV)
+     - 0.23% (2.8 mV)
+     - 0.29% (3.5 mV)
      - 15%
-     - 1.70% (20.4 mV)
+     - 1.71% (20.5 mV)
 
-Both rows come from the sign-off command in run release-1.0, the functional
+Both rows come from the sign-off command in run signoff-n71-f, the functional
 ones from the main configuration and the shift ones from the configuration
 ``lacebark_tce_shift``, whose power and drop check takes the scan shift
 workload in shift mode.
@@ -364,9 +364,10 @@ the register of its clock whose arrival lies nearest the mean. For the chip,
 this means that the edge a budget refers to is the edge at the block's
 registers. Balance your clock tree to the block's mean insertion delay, as if
 the block's registers were your sinks. The registers on port paths lie within
-0.161 ns of the ``clk`` mean in ``func`` at the slow corner, and within 0.467
-ns of it in ``shift``, where the chains make almost every register a port
-register (run release-1.0).
+0.071 ns of their ``clk`` mean in ``func`` at the slow corner, and within
+0.520 ns of it in ``shift``, where the chains make almost every register a
+port register (run signoff-n71-f). The sign-off command allows 0.5 ns, so
+the shift figure is an open item of that run.
 
 The timing models refer their arcs to the clock pins, so the insertion delay
 is inside them. In the slow model of run n71-f, for example, ``rx_data[0]``
@@ -584,7 +585,7 @@ their reset values. Any other code selects BYPASS.
 
 The TAP registers are not on the scan chains, because they hold scan mode.
 The bench run ``tap_bist``, which reads IDCODE and runs the memory BIST,
-passes on the final netlist in run release-1.0.
+passes on the final netlist in run signoff-n71-f.
 
 Scan
 ----
