@@ -178,3 +178,4 @@ n71-d,2026-12-25,eac2a3a,final,-0.099,,0.090,0,0,,"output buffers against their 
 n71-e,2026-12-25,eac2a3a with repair aim 0.15 ns,final,0.056,,0.092,0,0,,"from the routed database of n71-d; sign-off slack +0.260 ns, hold +0.110 ns"
 n71-f,2026-12-25,0c58278,final,0.120,,0.089,0,0,,"repair aim 0.25 ns, from the routed database of n71-d; sign-off slack +0.325 ns, hold +0.110 ns, electrical 28 of 28; own checks passed: hold cells 1.52%, memory clock lead 0.849 to 0.986 ns slow and 0.431 to 0.494 ns fast"
 signoff-n71-f,2026-12-25,e2b0619 (build of 0c58278),whole sign-off (make own-checks and signoff run --record),0.325,,0.110,0,0,1689000,"clean checkout beside the locked limits with an empty HOME; own checks passed; main configuration SIGNOFF FAIL on one item, shift port skew 0.520 ns against 0.5 ns (u_scan.phase[1]), 28 checks passed, DRC with the extra rules and LVS clean, IR 0.85% VDD and 0.80% VSS at 146.11 mW, in 76 min at six threads; same ECO and final DEF as n71-f"
+ci-e2b0619,2026-12-25,e2b0619,eco (CI flow),0.120,,0.089,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=6 in 43 min beside the sign-off run, exit 0; eco.def identical to signoff-n71-f's; later commits change documents, the pending list and the sign-off record only"
