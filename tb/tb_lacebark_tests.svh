@@ -1317,8 +1317,8 @@
   localparam real NO_FALL_NS = -1000.0;
 
   // make one APB transfer, with rst_n falling fall_ns after the edge that ends its setup phase (at most
-  // 15 ns before it, or never with NO_FALL_NS), and give its length in pclk edges from that edge (0 if
-  // no pready within limit edges)
+  // two pclk cycles before it, or never with NO_FALL_NS), and give its length in pclk edges from that
+  // edge (0 if no pready within limit edges)
   task automatic apb_transfer_fall(input logic write, input logic [15:0] address, input logic [31:0] write_data,
                                    input real fall_ns, input int limit,
                                    output logic [31:0] read_data, output logic error, output int length);
@@ -1331,22 +1331,22 @@
     read_data = '0;
     error = 1'b0;
     length = 0;
-
     @(posedge pclk);
-    #(PCLK_DRIVE_NS);
-    psel = 1'b1;
-    penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = write ? write_data : random32();
-    apb_transfers++;
 
     fork
-      if (fall_ns > -PCLK_SAMPLE_NS) begin
-        #(PCLK_PERIOD_NS - PCLK_DRIVE_NS + fall_ns);
+      if (fall_ns > -2.0 * PCLK_PERIOD_NS) begin
+        #(2.0 * PCLK_PERIOD_NS + fall_ns);
         pulse_resets(RESET_CLK, RESET_MINIMUM_NS);
       end
       begin
+        @(posedge pclk);
+        #(PCLK_DRIVE_NS);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = write;
+        paddr = address;
+        pwdata = write ? write_data : random32();
+        apb_transfers++;
         @(posedge pclk);
         ready_seen = 1'b0;
         while (!ready_seen && length < limit) begin
@@ -1371,7 +1371,7 @@
   // sweep rst_n falls over transfers that wait for the clk domain
   task automatic test_apb_rst_n();
     localparam int KINDS = 4;
-    localparam int FALLS = 36;
+    localparam int FALLS = 48;
     localparam logic [31:0] LAW_WORD = 32'hA5C3_1E07;
     string       kind_name [0:KINDS-1];
     int          early [0:KINDS-1];
@@ -1380,6 +1380,7 @@
     int          refused [0:KINDS-1];
     int          wrong [0:KINDS-1];
     int          late [0:KINDS-1];
+    int          after_count [0:KINDS-1];
     int          longest = 0;
     int          waiting = 0;
     int          wrong_total = 0;
@@ -1393,6 +1394,7 @@
     int          before_fall;
     int          after_fall;
     real         fall_ns;
+    bit          set_up_after;
     bit          own_response;
     string       seen;
 
@@ -1407,20 +1409,22 @@
       refused[k] = 0;
       wrong[k] = 0;
       late[k] = 0;
+      after_count[k] = 0;
     end
 
     reset_all(300.0);
     apb_write(memory_address(MEMORY_LAW, 7), LAW_WORD);
     apb_expect(memory_address(MEMORY_LAW, 7), LAW_WORD, "focal-law table 0 word 7 before the falls");
 
-    // Step the fall by 3.1 ns from 11.7 ns before the end of the setup phase to 96.8 ns after it,
-    // which spans the launch and the acknowledge of a register and of a memory read and never
-    // meets a pclk edge. A random wait between transfers also moves clk against pclk, by 0.65 ns
-    // per pclk cycle.
-    progress($sformatf("rst_n falls %0d times for each of %0d transfer kinds, -11.7 to 96.8 ns from the end of the setup phase", FALLS, KINDS));
+    // Step the fall by 3.1 ns from 39.6 ns before the end of the setup phase to 106.1 ns after it.
+    // That spans transfers set up after the fall, the launch, and the acknowledge of a register and
+    // of a memory read, and never meets a pclk edge. A random wait between transfers also moves clk
+    // against pclk, by 0.65 ns per pclk cycle.
+    progress($sformatf("rst_n falls %0d times for each of %0d transfer kinds, -39.6 to 106.1 ns from the end of the setup phase", FALLS, KINDS));
     for (int i = 0; i < FALLS; i++)
       for (int k = 0; k < KINDS; k++) begin
-        fall_ns = -11.7 + 3.1 * i;
+        fall_ns = -39.6 + 3.1 * i;
+        set_up_after = fall_ns < -PCLK_PERIOD_NS;
         write = (k == 0 || k == 2);
         case (k)
           0:       address = ADDR_HALF_PITCH;
@@ -1433,8 +1437,12 @@
         before_fall = (fall_ns < 0.0) ? 0 : int'($floor(fall_ns / PCLK_PERIOD_NS));
         after_fall = length - before_fall;
 
-        // judge the response
+        // judge the response, which must be pslverr for a transfer set up after the fall
         own_response = (k == 0) ? !error : (k == 1) ? (!error && data === expected) : (error === 1'b1 && data === 32'h0);
+        if (set_up_after) begin
+          after_count[k]++;
+          own_response = own_response && error === 1'b1;
+        end
         seen = $sformatf("pslverr %b, prdata %08h", error, data);
         if (length == 0) begin
           wrong[k]++;
@@ -1473,9 +1481,9 @@
 
     // report the outcomes
     for (int k = 0; k < KINDS; k++)
-      progress($sformatf("%s: %0d own response, %0d pslverr with prdata 0, %0d wrong, %0d done before the fall, %0d ready at the fall, %0d past edge %0d",
-                         kind_name[k], own[k], refused[k], wrong[k], early[k], ready_before[k], late[k], FALL_DONE_EDGES));
-    progress($sformatf("%0d transfers were waiting at the fall, the slowest completed %0d pclk edges after it", waiting, longest));
+      progress($sformatf("%s: %0d own response, %0d pslverr with prdata 0, %0d wrong, %0d set up after the fall, %0d done before it, %0d ready at it, %0d past edge %0d",
+                         kind_name[k], own[k], refused[k], wrong[k], after_count[k], early[k], ready_before[k], late[k], FALL_DONE_EDGES));
+    progress($sformatf("%0d transfers were set up or waiting at the fall, the slowest completed %0d pclk edges after it or after its setup phase", waiting, longest));
     if (wrong_total > 0)
       fail($sformatf("%0d of %0d transfers cut by rst_n completed with a wrong response", wrong_total, FALLS * KINDS));
     if (slow_total > 0)
