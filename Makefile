@@ -51,7 +51,7 @@ PLACE_KEY := $(call key,flow/setup.tcl flow/place.tcl flow/report_place.tcl,$(GR
 SCAN_KEY := $(call key,flow/setup.tcl flow/scan_stitch.tcl flow/write_chains.tcl,$(PLACE_KEY))
 CTS_KEY := $(call key,flow/setup.tcl flow/cts.tcl flow/modes.tcl flow/report_clock.tcl flow/report_slack.tcl $(CONSTRAINTS),$(SCAN_KEY) $(HOLD_MARGIN))
 ROUTE_KEY := $(call key,flow/setup.tcl flow/route.tcl flow/modes.tcl flow/router_check.tcl tools/router.tcl flow/report_slack.tcl flow/parasitics.tcl flow/report_routed.tcl,$(CTS_KEY) $(ROUTE_OVERFLOW_TRIAL))
-ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/clock_trim.tcl flow/report_clock.tcl tools/edits.tcl flow/modes.tcl flow/router_check.tcl tools/router.tcl flow/report_slack.tcl flow/parasitics.tcl flow/report_routed.tcl,$(ROUTE_KEY) $(HOLD_MARGIN))
+ECO_KEY := $(call key,flow/setup.tcl flow/eco.tcl flow/clock_trim.tcl flow/ungated_trim.tcl flow/report_clock.tcl tools/edits.tcl flow/modes.tcl flow/router_check.tcl tools/router.tcl flow/report_slack.tcl flow/parasitics.tcl flow/report_routed.tcl,$(ROUTE_KEY) $(HOLD_MARGIN))
 FINAL_KEY := $(call key,flow/setup.tcl flow/final.tcl flow/write_chains.tcl flow/router_check.tcl tools/router.tcl,$(ECO_KEY))
 GDS_KEY := $(call key,flow/merge_gds.py,$(FINAL_KEY))
 

@@ -10,6 +10,10 @@ set rules $platform/rcx_patterns.rules
 # Memory clock branches trimmed to the slow-corner window on extracted wires
 source flow/clock_trim.tcl
 
+# Registers on the ungated clock trimmed to the mean arrival of the clk
+# registers on extracted wires
+source flow/ungated_trim.tcl
+
 # Cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
