@@ -979,7 +979,10 @@ layout the branch buffer, and for a late branch its repeaters, are trimmed
 again on the slow corner's wires as sign-off extracts them, in up to two
 rounds. The four registers on the ungated clock (the phase counter and the
 reset synchronizer) get a chain of delay cells up to the gated registers'
-arrival, to stay in step with them.
+arrival, to stay in step with them. On the routed layout the cells of each
+chain are trimmed again on the slow corner's wires as sign-off extracts
+them, so that each of the four lies within 0.15 ns of the mean arrival of
+the ``clk`` registers.
 
 
 Sizes and margins
