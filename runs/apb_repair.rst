@@ -1,12 +1,13 @@
 The APB slave repair and its layout
 ===================================
 
-Runs ``n71-base`` and ``n71-a`` to ``n71-f``: ``make final`` at four or seven
+Runs ``n71-base`` and ``n71-a`` to ``n71-g``: ``make final`` at four or seven
 threads in working copies of the commits named below, with ``signoff run
---only`` on the crossing, slack and electrical checks, ``make reset-paths``
-and ``make own-checks``. Run ``signoff-n71-f`` is the whole sign-off of the
-layout of run ``n71-f``. The layout was made anew from the RTL by the whole
-flow, so no ECO script or patch is tied to the earlier layout.
+--only`` on the crossing, slack, clock and electrical checks, ``make
+reset-paths`` and ``make own-checks``. Runs ``signoff-n71-f`` and
+``signoff-n71-g`` are the whole sign-off of the layouts of runs ``n71-f``
+and ``n71-g``. The layout was made anew from the RTL by the whole flow, so
+no ECO script or patch is tied to the earlier layout.
 
 The faults
 ----------
@@ -83,7 +84,11 @@ Final netlist          ``make reset-paths``
 ====================== ========================================================
 
 The row ``reset_paths`` of ``signoff/pending`` keeps the gap open with a
-'tool:' reason.
+'tool:' reason. The crossing check was tried again on 2026-12-26, with the
+same version of the sign-off command (1.6d), on the final DEF of run
+``n71-base`` and the configuration of commit a053f71 (run
+``xing-retry-n71-base``, ``signoff run --only crossings``): it passed 13 of
+13 items again, ``presetn`` included, so the row stays.
 
 The layout
 ----------
@@ -176,5 +181,88 @@ Every other check passed, among them lock, bench (17 of 17), coverage
 146.11 mW), DRC with its 862 rules, LVS and the goals. The port skew was
 0.467 ns on the layout of release 1.0. On this layout the latest port
 register is the phase counter, on the ungated ``clk`` beside the group
-clock gates, whose ``D`` takes ``scan_en``. The item is listed in ``signoff/pending`` for both
-configurations.
+clock gates, whose ``D`` takes ``scan_en``. The item was listed in
+``signoff/pending`` for both configurations until commit d1d7096.
+
+The port skew
+-------------
+
+The tree stage puts a chain of delay cells before each of the four registers
+on the ungated ``clk`` (``u_scan.phase[1:0]`` and the two stages of
+``u_scan.u_rst_clk_sync``), and adds a cell while the gated registers' mean
+arrival, estimated on the placement, lies more than 0.25 ns later. On the
+placement the gated trees, with their delay wires, read about 0.3 ns later
+than routed and extracted, while a chain of cells reads about the same. In
+run ``n71-f`` the tree stage put ``u_scan.phase[1]`` at 3.480 ns against the
+gated mean of 3.151 ns with three ``sg13g2_dlygate4sd3_1`` cells, and
+sign-off read 3.33 ns against the port registers' mean of 2.81 ns.
+
+Commit 4b2b36f adds a trim to the ECO stage (``flow/ungated_trim.tcl``), after
+the memory clock trim and on the same slow-corner wires as sign-off extracts
+them: each ungated register more than 0.15 ns from the mean arrival of the
+``clk`` registers has the cells of its chain changed, one at a time, for the
+delay cell or buffer that brings it nearest the mean, and the changed cells
+are placed and routed again. Run ``n71-g`` redid the ECO and final stages of
+run ``n71-f`` from its routed database (``make gds`` at seven threads):
+
+=================================== ============ ============ =======================================
+Register (``ungated_trim.rpt``)      Before, ns   After, ns    Chain after the trim
+=================================== ============ ============ =======================================
+``u_scan.phase[0]``                 3.518        3.033        ``sg13g2_buf_1``, two ``dlygate4sd3_1``
+``u_scan.phase[1]``                 3.520        3.039        the same
+``u_scan.u_rst_clk_sync.stage1``    3.517        3.037        the same
+``u_scan.u_rst_clk_sync.stage2``    3.517        3.034        the same
+=================================== ============ ============ =======================================
+
+The flow read the ``clk`` registers' mean at 3.033 ns after the rerouting,
+on its own timer, which reads about 0.2 ns later than sign-off on these
+wires. The ECO report read setup +0.120 ns (``func``, ``bist``) and
++0.523 ns (``shift``), hold +0.090 ns. ``signoff run --only
+clocks,slack,electrical`` on that layout (run ``n71-g``, commit 4b2b36f)
+passed slack (60 of 60: setup +0.321 ns in ``func`` and ``bist``, +0.729 ns
+in ``shift``, hold +0.110 ns) and electrical (28 of 28). Its clock check
+passed every measured item: the shift port skew at the slow corner is now
+0.136 ns (``u_mem.u_ref.dout_q[26]`` at 2.946 ns, mean 2.81 ns), and
+``u_scan.phase[0]`` is the farthest at the typical and fast corners
+(0.080 ns and 0.113 ns early). The one failed item of that run was the
+pending row itself, under which nothing failed any more (``remove the
+row``); commit d1d7096 removes it.
+
+Sign-off of the trimmed layout
+------------------------------
+
+Run ``signoff-n71-g`` is ``make signoff THREADS=7 SIDE_THREADS=4`` in a
+clean checkout of commit d1d7096 beside the locked limits: every stage from
+the RTL (the ECO and final DEFs came out byte for byte equal to those of run
+``n71-g``), the project's own checks with their failing cases (all passed:
+2,413 hold cells, 1.51% of the cell area; memory clock lead 0.849 to
+0.991 ns slow and 0.431 to 0.496 ns fast for all 22 memories; the scan
+shift simulation; shift charge 243 pC per edge with the stagger against
+803 pC without; the hand-off views), and the sign-off command with
+``--record`` on both configurations side by side (main at seven threads,
+shift at four). The main configuration ended after 74 minutes:
+
+::
+
+    PASS  clocks       30 of 30 items passed, 3588 s
+    PASS  drc          3 of 3 items passed, 4430 s
+    figures: ... power_mw=146.06 period_ns=6.4516 setup_slack_ns=0.3209 hold_slack_ns=0.10973
+    SIGNOFF PASS lacebark_tce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The shift configuration, which takes the scan shift workload for power and
+IR, ended after 112 minutes:
+
+::
+
+    PASS  ir           2 of 2 items passed, 6475 s
+    SIGNOFF PASS lacebark_tce_shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with 0.21% on VDD and 0.23% on VSS at 39.15 mW.
+
+Among the checks of the main configuration: bench 17 of 17, coverage 99.5%
+of lines and 98.8% of branches, mutants 29 of 30 and 20 of 20, gatesim 24 of
+24, equiv, rtl, crossings 13 of 13, slack 60 of 60 (setup +0.321 ns in
+``func`` and ``bist``, +0.729 ns in ``shift``, hold +0.110 ns), clocks 30 of
+30 (shift port skew 0.136 ns at the slow corner), electrical 28 of 28, IR
+0.85% on VDD and 0.80% on VSS at 146.06 mW, DRC with its 862 rules, LVS and
+the goals. Both configurations wrote their figures to ``runs/signoff.csv``.

@@ -5,12 +5,22 @@ Lacebark-TCE was released as 1.0 from commit 066338c, in run
 ``release-1.0``, after it first reached SIGNOFF PASS at commit 75aa0b9 on the
 same core of 2,568.0 by 1,712.3 um. The APB slave was then mended, and the
 layout made anew from the RTL (run ``n71-f``, record "The APB slave repair
-and its layout") was signed off in run ``signoff-n71-f``. The table of runs is ``runs.csv``, the
+and its layout") failed its sign-off, run ``signoff-n71-f``, on the shift
+port skew alone. With the ungated clock registers trimmed on the routed
+layout (run ``n71-g``), run ``signoff-n71-g`` gave SIGNOFF PASS on both
+configurations. The table of runs is ``runs.csv``, the
 sign-off command's figures of the last recorded run are in ``signoff.csv``,
 and each run that decided something has a record of its own in this folder.
 
 Sign-off runs
 -------------
+
+Run ``signoff-n71-g`` is ``make signoff`` at seven threads (four for the
+shift configuration) in a clean checkout of commit d1d7096 beside the locked
+limits: every stage from the RTL, the own checks and the hand-off views, and
+the sign-off command with ``--record`` on both configurations side by side.
+Both gave SIGNOFF PASS, the main configuration with 29 checks passed in 74
+minutes.
 
 Run ``signoff-n71-f`` is ``make own-checks`` and then the sign-off command
 with ``--record`` on both configurations side by side, in a clean checkout
