@@ -132,7 +132,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
        with scan flip-flops, and the core is at least 2,560 um wide.
      - floorplan check, run records "Five-row floorplan at 63% utilization",
        "Two rows of six at 63% utilization" and "The 2,568 um core"
-     - receive pins pass; at 63% the placed area gives 2,550 um, so the core is the narrowest for two rows of six (2,568 um, 1.92 um between the macros, 60.5 um centre gap), at 60.3% at placement and 63.2% on the final layout, inside the check's band of 60 to 66% (n71-f); two rows of six in a 2,545.9 um core with a 38.4 um centre gap overflowed global routing by 3 tracks or more (u63-a to u63-o, b63-a to b63-t)
+     - receive pins pass; at 63% the placed area gives 2,550 um, so the core is the narrowest for two rows of six (2,568 um, 1.92 um between the macros, 60.5 um centre gap), at 60.3% at placement and 63.2% on the final layout, inside the check's band of 60 to 66% (signoff-n71-g); two rows of six in a 2,545.9 um core with a 38.4 um centre gap overflowed global routing by 3 tracks or more (u63-a to u63-o, b63-a to b63-t)
    * - R13
      - A memory clock 0.4 to 0.7 ns early failed input hold on 3,300 pins at
        the slow corner, about 3% of cell area in delay cells.
@@ -140,7 +140,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The memory clock is 0.8 to 1.0 ns early at the slow corner and at
        least 0.4 ns early at the fast corner.
      - clock arrival report at both corners, hold-buffer area against 2%
-     - passes for all 22 on sign-off's wires: 0.849 to 0.986 ns slow, 0.431 to 0.494 ns fast, with a delay wire in the register clock path and a delay stage dropped for a group whose branch lags; hold budget passes (1.52%) (n71-f)
+     - passes for all 22 on sign-off's wires: 0.849 to 0.991 ns slow, 0.431 to 0.496 ns fast, with a delay wire in the register clock path and a delay stage dropped for a group whose branch lags; hold budget passes (1.51%) (signoff-n71-g)
    * - R14
      - The IR limit was restated against the run's mean power, about 70% of
        the named condition.
@@ -148,7 +148,7 @@ for every row. The states are those of the runs that the README names. L1 and L2
      - The power analysis is windowed to a span in which all lanes correlate
        while the capture averages.
      - sign-off power and IR with the window, shift-workload IR
-     - passes: 0.85% in the functional window at 146.11 mW and 0.23% at 39.17 mW in the shift workload's configuration, worse rail (signoff-n71-f)
+     - passes: 0.85% in the functional window at 146.06 mW and 0.23% at 39.15 mW in the shift workload's configuration, worse rail (signoff-n71-g)
    * - S1
      - An element firing 100 ns late at 1 MHz has its echo delayed and also
        rotated by 36 degrees. The delay and the phase were both corrected,

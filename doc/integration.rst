@@ -12,21 +12,18 @@ Interface, and the design in Lacebark-TCE Specification.
 
 You receive the layout in GDS, an abstract LEF, a timing model for each
 corner, the netlist, parasitics, constraints for each mode and the scan chain
-description (section "Views"). All of them come from run ``n71-f``, the layout
-of commit 0c58278, built by ``make`` through the final layout, the project's
-own checks, the memory clock report, the shift current analysis and the
-hand-off views. Each figure below names the run that made it. Run
-``signoff-n71-f`` is the sign-off of that layout: both configurations passed
-every check but one item, the port skew in ``shift`` (section "Clocks"). The
-table of mean clock arrivals is still that of the previous layout, run
-``release-1.0``, which is ``make signoff RELEASE=1`` of commit 066338c, in
-which the sign-off command gave SIGNOFF PASS under its release bars.
+description (section "Views"). All of them come from run ``signoff-n71-g``,
+the layout of commit d1d7096 (layout run ``n71-g``), built by ``make`` from
+the RTL through the final layout, the project's own checks, the memory clock
+report, the shift current analysis and the hand-off views, and signed off by
+the sign-off command on both configurations with SIGNOFF PASS. Each figure
+below names the run that made it.
 
 
 Outline
 =======
 
-.. list-table:: Outline (final DEF of run n71-f)
+.. list-table:: Outline (final DEF of run n71-g)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -41,7 +38,7 @@ Outline
      - lower left corner at (39.84, 26.46)
 
 The long axis runs west to east. Utilization on the final layout is 63.2%
-(layout check of run n71-f).
+(layout check of run signoff-n71-g).
 
 Pins
 ----
@@ -51,7 +48,7 @@ All signal pins lie on the die edge. Pins on the north and south edges are
 0.80 by 0.20 um on Metal3 or Metal5. Spans are the x or y range of the pin
 centres.
 
-.. list-table:: Signal pins (final DEF of run n71-f)
+.. list-table:: Signal pins (final DEF of run n71-g)
    :header-rows: 1
    :widths: 22 8 34 8 14 14
 
@@ -143,7 +140,7 @@ the edge of its bar a rail's shape lies at one sixth, one half and five sixths
 of the die width. On the far edge it lies on the end of the strap nearest
 those points, so the far-edge shapes are displaced by up to 50.56 um.
 
-.. list-table:: Supply pin shapes on TopMetal1 (final DEF of run n71-f)
+.. list-table:: Supply pin shapes on TopMetal1 (final DEF of run n71-g)
    :header-rows: 1
    :widths: 10 10 25 25 30
 
@@ -197,7 +194,7 @@ shifts every chain for twice the longest chain at 100 MHz with the stagger
 (5,646 to 55,886 ns, 5,024 shift edges). Both are analysed on the final
 netlist at the typical corner.
 
-.. list-table:: Power and static IR drop (run signoff-n71-f)
+.. list-table:: Power and static IR drop (run signoff-n71-g)
    :header-rows: 1
    :widths: 14 13 13 13 14 16 17
 
@@ -209,35 +206,35 @@ netlist at the typical corner.
      - Share of the 2%
      - Left to the chip at 1.25 times
    * - Functional
-     - 146.11 mW
+     - 146.06 mW
      - VDD
      - 0.85% (10.1 mV)
      - 1.06% (12.7 mV)
      - 53%
      - 0.94% (11.3 mV)
    * - Functional
-     - 146.11 mW
+     - 146.06 mW
      - VSS
      - 0.80% (9.6 mV)
      - 1.00% (12.0 mV)
      - 50%
      - 1.00% (12.0 mV)
    * - Scan shift
-     - 39.17 mW
+     - 39.15 mW
      - VDD
-     - 0.21% (2.6 mV)
+     - 0.21% (2.5 mV)
      - 0.27% (3.2 mV)
      - 13%
      - 1.73% (20.8 mV)
    * - Scan shift
-     - 39.17 mW
+     - 39.15 mW
      - VSS
      - 0.23% (2.8 mV)
      - 0.29% (3.5 mV)
      - 15%
      - 1.71% (20.5 mV)
 
-Both rows come from the sign-off command in run signoff-n71-f, the functional
+Both rows come from the sign-off command in run signoff-n71-g, the functional
 ones from the main configuration and the shift ones from the configuration
 ``lacebark_tce_shift``, whose power and drop check takes the scan shift
 workload in shift mode.
@@ -276,7 +273,7 @@ taken midway between the early and the late arrival of each register, with
 the memories and clock gates left out. In scan mode the APB registers run on
 ``clk``, so ``pclk`` has no figure in ``shift``.
 
-.. list-table:: Mean clock arrival at the registers, ns (run release-1.0)
+.. list-table:: Mean clock arrival at the registers, ns (run signoff-n71-g)
    :header-rows: 1
 
    * - Clock
@@ -285,27 +282,27 @@ the memories and clock gates left out. In scan mode the APB registers run on
      - Fast corner
    * - ``clk``
      - ``func``, ``bist``
-     - 2.886
-     - 1.318
+     - 2.809
+     - 1.306
    * - ``clk``
      - ``shift``
-     - 2.887
-     - 1.318
+     - 2.810
+     - 1.306
    * - ``pclk``
      - ``func``, ``bist``
-     - 0.773
-     - 0.329
+     - 0.794
+     - 0.322
    * - ``tck``
      - all modes
-     - 0.783
-     - 0.330
+     - 0.735
+     - 0.318
 
 The memory clock report of the final layout (``make clock-final``) gives the
 spread in functional mode, with the late arrival at the slow corner and the
 early arrival at the fast corner. It leaves out the 96 registers of the APB
 side, which the test clock multiplexer also puts on ``clk``.
 
-.. list-table:: Register clock arrival, ns (run n71-f, make clock-final)
+.. list-table:: Register clock arrival, ns (run signoff-n71-g, make clock-final)
    :header-rows: 1
 
    * - Clock
@@ -314,8 +311,8 @@ side, which the test clock multiplexer also puts on ``clk``.
      - Fast, early (min, mean, max)
    * - ``clk``
      - 9,885
-     - 2.900, 3.029, 3.518
-     - 1.196, 1.237, 1.322
+     - 2.901, 3.028, 3.172
+     - 1.126, 1.237, 1.272
    * - ``tck``
      - 88
      - 0.795, 0.803, 0.811
@@ -333,7 +330,7 @@ at the fast corner. The routed repair trims each memory branch on the slow
 corner's wires as sign-off extracts them (Lacebark-TCE Specification,
 sections "Memories" and "Clock").
 
-.. list-table:: Memory clock lead over the memory's output register (run n71-f, make clock-final)
+.. list-table:: Memory clock lead over the memory's output register (run signoff-n71-g, make clock-final)
    :header-rows: 1
 
    * - Corner
@@ -342,11 +339,11 @@ sections "Memories" and "Clock").
      - Required lead (ns)
    * - Slow, late arrival
      - 2.021 to 2.200
-     - 0.849 to 0.986
+     - 0.849 to 0.991
      - 0.8 to 1.0
    * - Fast, early arrival
      - 0.734 to 0.806
-     - 0.431 to 0.494
+     - 0.431 to 0.496
      - at least 0.4
 
 The fast-corner margin is thin. Banks 13 and 12 lead by 0.431 and 0.436 ns. If
@@ -364,15 +361,14 @@ the register of its clock whose arrival lies nearest the mean. For the chip,
 this means that the edge a budget refers to is the edge at the block's
 registers. Balance your clock tree to the block's mean insertion delay, as if
 the block's registers were your sinks. The registers on port paths lie within
-0.071 ns of their ``clk`` mean in ``func`` at the slow corner, and within
-0.520 ns of it in ``shift``, where the chains make almost every register a
-port register (run signoff-n71-f). The sign-off command allows 0.5 ns, so
-the shift figure is an open item of that run.
+0.068 ns of their ``clk`` mean in ``func`` at the slow corner, and within
+0.136 ns of it in ``shift``, where the chains make almost every register a
+port register (run signoff-n71-g). The sign-off command allows 0.5 ns.
 
 The timing models refer their arcs to the clock pins, so the insertion delay
-is inside them. In the slow model of run n71-f, for example, ``rx_data[0]``
-must hold 1.56 to 1.73 ns after the edge at ``clk`` for transitions up to
-0.17 ns.
+is inside them. In the slow model of run signoff-n71-g, for example,
+``rx_data[0]`` must hold 1.45 to 1.66 ns after the edge at ``clk`` for
+transitions up to 0.17 ns.
 
 
 Port budgets
@@ -449,7 +445,7 @@ firing schedule counts these two cycles, so the latency must stay exactly
 two. The stages therefore have no reset and never stall, and their outputs
 are unknown until two edges after their inputs are known.
 
-.. list-table:: Bus registers (final DEF of run n71-f)
+.. list-table:: Bus registers (final DEF of run n71-g)
    :header-rows: 1
    :widths: 12 38 14 18 18
 
@@ -585,7 +581,7 @@ their reset values. Any other code selects BYPASS.
 
 The TAP registers are not on the scan chains, because they hold scan mode.
 The bench run ``tap_bist``, which reads IDCODE and runs the memory BIST,
-passes on the final netlist in run signoff-n71-f.
+passes on the final netlist in run signoff-n71-g.
 
 Scan
 ----
@@ -616,7 +612,7 @@ the longest chain (628 bits) takes 2,512 ``clk`` edges, 25.12 us. Stagger can
 be disabled for debugging, but the enabled groups then shift on each
 edge, which exceeds the tester's shift-current budget.
 
-.. list-table:: Chains (chain description of the final layout, run n71-f)
+.. list-table:: Chains (chain description of the final layout, run n71-g)
    :header-rows: 1
 
    * - Group
@@ -648,7 +644,7 @@ edge, which exceeds the tester's shift-current budget.
 The chains hold 9,973 flip-flops. The chains spread by 1.5% and the groups
 by 1.3%, against 10% allowed. The scan shift simulation (``make scan-sim``)
 on the final netlist measured each chain at its described length and passed
-(run n71-f).
+(run signoff-n71-g).
 Chain 2 starts with the 92 APB registers, which are clocked through the test
 clock multiplexer, and passes to the tree of group 0 through the lockup latch
 ``scan_lockup_2`` (``sg13g2_dllrq_1``). The latch adds no bit to the chain.
@@ -685,9 +681,9 @@ capture and the unload of the next (5,280 shift edges), with the stagger and
 on a copy of the netlist whose four groups all take group 0's edges. Each
 rising transition of a net counts its wire capacitance from the typical
 SPEF plus the input pin capacitance of its loads at 1.2 V (``make
-shift-current``, run n71-f).
+shift-current``, run signoff-n71-g).
 
-.. list-table:: Charge per shift edge (run n71-f)
+.. list-table:: Charge per shift edge (run signoff-n71-g)
    :header-rows: 1
 
    * - Case
@@ -763,7 +759,7 @@ Views
 
 ``make handoff`` writes the views to ``build/lacebark_tce/handoff/`` and
 checks that the netlist, the LEF and each timing model have the same ports.
-The views below are those of run n71-f. The slow corner is 1.08 V
+The views below are those of run signoff-n71-g. The slow corner is 1.08 V
 and 125 C, the typical 1.2 V and 25 C and the fast 1.32 V and -40 C (the
 memories' fast view is at -55 C).
 

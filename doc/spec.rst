@@ -822,8 +822,8 @@ carries a delay wire, which keeps about half of its delay at the fast corner
 (section "Clock"), and the memories keep 0.4 ns at the fast corner from
 about 0.8 ns at the slow corner. On the routed layout, with each corner
 timed on the wires as sign-off extracts them, the memories lead by
-0.849 to 0.986 ns at the slow corner and 0.431 to 0.494 ns at the fast corner (run
-n71-f). The
+0.849 to 0.991 ns at the slow corner and 0.431 to 0.496 ns at the fast corner (run
+signoff-n71-g). The
 early edge also adds to the read path. The upper limit of 1.0 ns keeps more than 4 ns of setup slack
 on the paths into the macros. Without the early clock, the 3,300 input pins
 of the 22 macros (150 each, counting both ports) would need hold buffers far
