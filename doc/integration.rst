@@ -500,7 +500,8 @@ behaves as it does alone.
        fall or after its setup phase, whichever is later (the fifth if the
        synchronizer resolves late). A waiting transfer that the ``clk``
        domain finished before its reset gets its own response, and every
-       other gets ``pslverr`` and no effect. ``irq`` falls. A sweep, fold or BIST run is abandoned. The memories
+       other gets ``pslverr``, with no effect except that a memory write may
+       have taken place. ``irq`` falls. A sweep, fold or BIST run is abandoned. The memories
        keep their contents, and the TAP and the firing-code bus carry on.
      - The domain leaves reset two ``clk`` edges after the rise. An APB
        transfer whose setup phase lies within three ``pclk`` cycles after
@@ -510,7 +511,7 @@ behaves as it does alone.
    * - ``presetn``
      - 100 ns (5 ``pclk`` cycles)
      - The APB slave alone is reset. ``pready``, ``pslverr``, ``prdata`` and
-       ``irq`` are 0, and from the second ``pclk`` edge after the fall no
+       ``irq`` are 0, and from the third ``pclk`` edge after the fall no
        transfer is accepted. A transfer already handed to the ``clk`` domain
        takes effect as presented and its response is dropped.
      - A transfer whose setup phase is in the first ``pclk`` cycle after the

@@ -728,7 +728,7 @@ alone.
        MBIST_CTRL start is still 1, a new BIST run starts from the beginning.
    * - ``presetn``
      - ``apb_if`` is reset. ``pready``, ``pslverr``, ``prdata`` and ``irq``
-       are 0, and from the second ``pclk`` edge after the fall (the third if
+       are 0, and from the third ``pclk`` edge after the fall (the fourth if
        the synchronizer resolves late) no transfer is accepted. A transfer
        already handed to the ``clk`` domain finishes its crossing exactly as
        presented and takes effect, and its response is dropped.
