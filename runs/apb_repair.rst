@@ -88,7 +88,11 @@ The row ``reset_paths`` of ``signoff/pending`` keeps the gap open with a
 same version of the sign-off command (1.6d), on the final DEF of run
 ``n71-base`` and the configuration of commit a053f71 (run
 ``xing-retry-n71-base``, ``signoff run --only crossings``): it passed 13 of
-13 items again, ``presetn`` included, so the row stays.
+13 items again, ``presetn`` included, so the row stays. Tried once more
+later that day on the configuration of commit 930e5d7 (run
+``xing-retry2-n71-base``), it passed 13 of 13 again. The command's own help
+for its logic checks lists reset-domain crossings among what the crossing
+check does not judge.
 
 The layout
 ----------
