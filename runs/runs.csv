@@ -184,3 +184,4 @@ n71-g,2026-12-26,4b2b36f,final,0.120,,0.090,0,0,,"ECO and final stages of n71-f 
 signoff-n71-g,2026-12-26,d1d7096,whole sign-off (make signoff: own checks and signoff run --record on both configurations),0.321,,0.110,0,0,1689000,"clean checkout beside the locked limits; every stage from the RTL, ECO and final DEF equal to n71-g's; own checks passed (hold cells 1.51%, memory clock lead 0.849 to 0.991 ns slow and 0.431 to 0.496 ns fast); SIGNOFF PASS on both configurations, 29 checks each; shift port skew 0.136 ns; IR 0.85% VDD and 0.80% VSS at 146.06 mW, 0.21% and 0.23% at 39.15 mW; main in 74 min at seven threads, shift in 112 min at four"
 ci-0f32ea2,2026-12-26,0f32ea2,eco (CI flow),0.120,,0.090,0,0,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 46 min beside the shift configuration of signoff-n71-g, exit 0; eco.def identical to signoff-n71-g's; later commits change documents and the sign-off record only"
 xing-retry2-n71-base,2026-12-26,configuration of 930e5d7 on the final DEF of n71-base,crossings only (signoff run --only crossings),,,,,,,"the sign-off command's 'tool:' row tried again with the same version 1.6d on the layout before the APB mend: 13 of 13 items passed, presetn included, in 79 s, so the row stays"
+ci-5054767,2026-12-26,5054767,eco (CI flow),,,,,,,"make ci from a clean checkout with an empty HOME at THREADS=8 in 52 min with nothing beside it, exit 0; eco.def identical to signoff-n71-g's; the commits since d1d7096 change documents and the sign-off record only"
